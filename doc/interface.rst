@@ -1,0 +1,169 @@
+Upolu-BRX interface
+===================
+
+Upolu-BRX has three interfaces on the compute clock ``clk`` (ADC samples,
+burst control and soft values), a register port on ``reg_clk``, and scan.
+Everything that you can observe at these ports is given here. The
+arithmetic behind the soft values is in the specification.
+
+Ports
+-----
+
+=====================  =====  =====  ========  =======================================================
+Port                   Dir    Width  Clock     Function
+=====================  =====  =====  ========  =======================================================
+``clk``                in     1                compute clock, 1.0625 GHz
+``rst_n``              in     1      async     compute-domain reset, active low
+``adc_valid``          in     1      clk       a block is present on ``adc_data``
+``adc_data``           in     192    clk       lane ``i`` in bits ``8i+7:8i``, signed
+``burst_start``        in     1      clk       first block of a burst
+``burst_end``          in     1      clk       last block of a burst
+``burst_preamble``     in     7      clk       preamble length in blocks, with ``burst_start``
+``soft_valid``         out    1      clk       a payload block is present on ``soft_data``
+``soft_first``         out    1      clk       first payload block of a burst
+``soft_last``          out    1      clk       last payload block of a burst
+``soft_data``          out    96     clk       lane ``i`` in bits ``4i+3:4i``, signed
+``reg_clk``            in     1                register-port clock, 250 MHz
+``reg_rst_n``          in     1      async     register-port reset, active low
+``reg_req``            in     1      reg_clk   request level
+``reg_write``          in     1      reg_clk   1 for a write, 0 for a read
+``reg_addr``           in     16     reg_clk   word address
+``reg_wdata``          in     32     reg_clk   write data
+``reg_ack``            out    1      reg_clk   acknowledge level
+``reg_rdata``          out    32     reg_clk   read data, valid while ``reg_ack`` is high
+``scan_en``            in     1                scan shift enable, 0 in functional mode
+``scan_in``            in     9                chain inputs, 0 to 7 on ``clk``, 8 on ``reg_clk``
+``scan_out``           out    9                chain outputs
+=====================  =====  =====  ========  =======================================================
+
+Every output is driven from a flop. ``burst_start``, ``burst_end`` and
+``burst_preamble`` count only in a cycle with ``adc_valid``.
+
+Sample input
+------------
+
+Present one block per cycle with ``adc_valid`` high. A burst begins with a
+block that carries ``burst_start`` and the preamble length ``P`` on
+``burst_preamble`` (1 to 64), and ends with a block that carries
+``burst_end``. It must have at least one payload block, so ``burst_end``
+comes on block ``P`` or later. Blocks between bursts are ignored. The input
+never stalls. What the block does with misformed bursts is listed in the
+specification under protocol errors, and what it does when the ring is full
+under ring occupancy and overflow.
+
+Soft-value output
+-----------------
+
+Each payload block comes out once, in order, with ``soft_valid`` high for
+one cycle. ``soft_first`` marks the first payload block of a burst and
+``soft_last`` the block that carried ``burst_end``. Both are high together
+for a one-block payload. Preamble blocks never come out. There is no
+back-pressure.
+
+With no lag in the ring (every earlier block already read), the block that
+carried ``burst_end`` at the inputs in cycle ``a`` comes out with
+``soft_last`` in cycle ``a + 14``. The first payload block comes out
+``(N - 1) * (P + D) + D`` cycles or more after it would without training,
+where ``D = 16``, and the lag that this builds drains only in cycles without
+``adc_valid``.
+
+Register port
+-------------
+
+An access is a four-phase handshake, sampled on the rising edge of
+``reg_clk``:
+
+1. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+   stable.
+2. The block raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
+   ``reg_ack`` is high. For a write, the register holds the new value by the
+   time ``reg_ack`` rises, and ``reg_rdata`` is 0.
+3. You lower ``reg_req``. The address and data may then change.
+4. The block lowers ``reg_ack``. You may raise ``reg_req`` again in the
+   next cycle.
+
+An access takes about 6 ``reg_clk`` cycles from request to acknowledge. The
+block gives no ``reg_ack`` while either domain is in reset, nor until 16
+``clk`` cycles after the ``clk`` domain leaves reset.
+
+Registers
+---------
+
+Addresses are word addresses. An unmapped address reads 0 and ignores
+writes, and is acknowledged like any other. Bits not listed read 0.
+
+=======  ==========  ======  ============  =========================================================
+Address  Name        Access  Reset         Fields
+=======  ==========  ======  ============  =========================================================
+0x0000   ID          RO      0x4252_5801   block identifier
+0x0001   CONTROL     RW      0x0000_001B   [1:0] PASSES, [2] PAYLOAD_ADAPT, [3] WANDER_EN, [4] NLMS_EN
+0x0002   STEP        RW      0x0000_0305   [2:0] NLMS step ``ms``, [10:8] wander step ``ws``
+0x0003   LEVEL       RW      0x0000_1010   [4:0] slicer level ``T``, [12:8] gain target ``G``
+0x0004   TAP_INIT    RW      0x0000_1000   [5:0] ``c(-1)``, [13:8] ``c(0)``, [21:16] ``c(1)``, [29:24] ``c(2)``
+0x0008   STATUS      RO      0x0000_0000   [0] BUSY, [8:4] QUEUED (bursts in the queue)
+0x0009   ESTIMATE    RO      0x0000_8000   [7:0] ``dc``, [15:8] ``g``, as last loaded
+0x000A   TAPS        RO      see below     tap values in use, laid out as TAP_INIT
+0x000B   WANDER      RO      0x0000_0000   [15:0] wander integrator ``I``
+0x0010   BURSTS      RW      0x0000_0000   [15:0] bursts delivered (``soft_last`` given)
+0x0011   OVERFLOWS   RW      0x0000_0000   [15:0] bursts refused or cut by overflow
+0x0012   ERRORS      RW      0x0000_0000   [15:0] protocol errors
+0x0013   BLOCKS      RW      0x0000_0000   [31:0] payload blocks delivered
+=======  ==========  ======  ============  =========================================================
+
+PASSES of 0 is taken as 1. A tap that TAPS = 3 does not use (``c(2)``)
+reads 0 in TAPS. TAPS reads the reset value of TAP_INIT after reset. The
+counters wrap. A write of any value to a counter clears it.
+
+Orders and conflicts
+~~~~~~~~~~~~~~~~~~~~
+
+===================================================  ==================================================================
+Requests that meet                                   Outcome
+===================================================  ==================================================================
+A counter event and a write to that counter in       The counter reads 1 afterwards: the write clears it and the event
+one ``clk`` cycle                                    counts.
+A write to CONTROL and a ``burst_start`` block in    The burst takes the old PASSES and PAYLOAD_ADAPT. It takes the
+the input register in the same cycle                 values that CONTROL holds in the cycle its block is in the input
+                                                     register.
+A write to STEP, LEVEL, TAP_INIT, WANDER_EN or       The order is free. These values are used as they stand when each
+NLMS_EN while STATUS.BUSY is 1                       block or load cycle uses them, which software cannot time. Write
+                                                     them while BUSY is 0.
+A read of ESTIMATE, TAPS, WANDER or STATUS while     The order is free: the value of some cycle during the access.
+BUSY is 1
+Two bursts that need the same ring slot              The younger burst overflows (specification, ring occupancy).
+A read and a write of one ring slot in one cycle     Cannot happen: a slot is read from the cycle after its write.
+===================================================  ==================================================================
+
+Resets
+------
+
+=====================================  ======================================================================
+Event                                  Outcome
+=====================================  ======================================================================
+``rst_n`` low, ``reg_rst_n`` high      The ``clk`` domain returns to its reset state: registers to their
+                                       reset values, counters to 0, the burst queue and pipeline empty,
+                                       soft outputs low. Blocks at the inputs are ignored during reset, and
+                                       after it until the next ``burst_start``. The ring's contents are
+                                       forgotten. The register port gives no ``reg_ack``. An access waiting
+                                       for its acknowledge is issued again once the ``clk`` domain is ready,
+                                       and then acknowledged, so that an acknowledged write always holds.
+``reg_rst_n`` low, ``rst_n`` high      The front end returns to idle: ``reg_ack`` and ``reg_rdata`` are 0,
+                                       and no request is taken during reset. An access already passed to
+                                       the ``clk`` side may take effect but is not acknowledged. Traffic,
+                                       registers and counters are not affected. After reset the front end
+                                       takes a new request once the ``clk`` side has dropped its
+                                       acknowledge for the old one.
+Both low                               Both of the above.
+=====================================  ======================================================================
+
+A reset must be held for at least four cycles of its clock, with the clock
+running. ``rst_n`` and ``reg_rst_n`` may be asserted and released at any
+time, independently.
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Chains 0 to
+7 are clocked by ``clk`` and chain 8 by ``reg_clk``. Each chain inverts,
+because the scan flop has only an inverted output. In functional mode
+``scan_en`` must be 0 and ``scan_in`` is ignored.

@@ -1,0 +1,418 @@
+Upolu-BRX specification
+=======================
+
+Upolu-BRX is the burst receiver of one upstream port of a 50G-PON OLT. Each
+cycle of the 1.0625 GHz compute clock it can take one block of 24 eight-bit
+ADC samples. For every burst it measures the DC level and amplitude of the
+preamble, trains a baseline-wander canceller and a three-tap feed-forward
+equalizer (FFE) by replaying the preamble from a 256-slot burst buffer, and
+then plays the payload through the trained datapath. The slicer sends one
+4-bit soft value per sample to the LDPC decoder. A register port on its own
+250 MHz clock sets the training and reads status and counters.
+
+The block is one flat hard macro on ASAP7. Ports, registers, resets and the
+orderings that a user can observe are specified in the interface description
+(``interface.rst``). This document gives the arithmetic, the pipeline and the
+scheduling rules that the reference model in ``model/`` follows bit for bit,
+and then the clocking, test and floorplan plan.
+
+Terms
+-----
+
+A *block* is the 24 samples presented with ``adc_valid`` in one cycle. Lane
+``i`` of block ``n`` is sample ``24n + i``. A *burst* starts with the block
+that carries ``burst_start`` and ends with the block that carries
+``burst_end``. Its first ``P`` blocks (``burst_preamble``, 1 to 64) are the
+*preamble* and the rest is the *payload*, at least one block. A *pass* is
+one read of the whole preamble from the ring. ``N`` (1 to 3) is the number
+of passes. A *sequence* is one pass, or the payload.
+
+All numbers are two's complement unless marked unsigned. ``rnd(v, k)`` is
+``v`` divided by ``2**k`` and rounded half up, that is
+``floor((v + 2**(k-1)) / 2**k)`` for ``k > 0`` and ``v`` for ``k = 0``.
+``satN(v)`` clips ``v`` to the range of an ``N``-bit signed number and
+``usatN(v)`` to the range of an ``N``-bit unsigned number. Every narrowing
+in the datapath is a ``rnd`` followed by a ``sat``.
+
+Datapath
+--------
+
+Numbers
+~~~~~~~
+
+==================  =======================  ==============  ==============================
+Quantity            Symbol                   Format          Range
+==================  =======================  ==============  ==============================
+ADC sample          ``x``                    signed 8        -128 to 127
+DC estimate         ``dc``                   signed 8        -128 to 127
+DC-free sample      ``d = x - dc``           signed 9        -255 to 255, exact
+Gain                ``g``                    unsigned 8      gain ``g / 128``
+Gain-stage output   ``a``                    signed 6        ``sat6(rnd(d * g, 7))``
+Wander value        ``b``                    signed 6        ``sat6(rnd(I, 10))``
+Wander integrator   ``I``                    signed 16       saturating
+FFE input           ``v``                    signed 6        ``sat6(a - b)``
+Tap                 ``c(k)``                 signed 6        tap ``c / 16``
+FFE output          ``y``                    signed 6        ``sat6(rnd(sum, 4))``
+Slicer level        ``T``                    unsigned 5      register LEVEL, default 16
+Decision            ``s``                    signed 6        ``+T`` if ``y >= 0``, else ``-T``
+Residual            ``e = y - s``            signed 7        exact
+Soft value          ``q``                    signed 4        ``sat4(rnd(y, 2))``
+Tap accumulator     ``A(k)``                 signed 14       ``c(k) = sat6(rnd(A(k), 8))``
+Signal power        ``W``                    unsigned 11     leaky mean of ``v**2``
+==================  =======================  ==============  ==============================
+
+Gain and DC stage
+~~~~~~~~~~~~~~~~~
+
+Every lane subtracts the burst's DC value and multiplies by its gain::
+
+    d = x - dc
+    a = sat6(rnd(d * g, 7))
+
+The stage runs 25 lanes: the 24 lanes of block ``n`` and the *look-ahead
+lane*, which is lane 0 of block ``n + 1`` (see `Look-ahead and boundary
+values`_). The look-ahead lane is corrected with the DC, gain and wander
+values of block ``n``.
+
+Baseline-wander canceller
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane, the look-ahead lane included, subtracts the wander value::
+
+    b = sat6(rnd(I, 10))
+    v = sat6(a - b)
+
+For every block that adapts the wander loop, the residuals of its 24 lanes
+are summed and the integrator moves by that sum, shifted left by the wander
+step ``ws`` (register STEP, 0 to 7)::
+
+    R = e(0) + e(1) + ... + e(23)
+    I = sat16(I + R * 2**ws)
+
+A positive offset at the slicer gives positive residuals, raises ``I`` and
+so lowers ``v``.
+
+Feed-forward equalizer and slicer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane ``i`` of block ``n`` forms::
+
+    sum(i) = c(k0) * v(i - k0) + ... + c(k1) * v(i - k1)
+    y(i)   = sat6(rnd(sum(i), 4))
+
+The tap positions ``k`` are 0 and 1 for TAPS = 2, -1, 0 and 1 for TAPS = 3
+and -1 to 2 for TAPS = 4. Position -1 is the pre-cursor. ``v(24)`` is the
+look-ahead lane, ``v(-1)`` and ``v(-2)`` are lanes 23 and 22 of the previous
+block of the same sequence. The slicer then gives::
+
+    s(i) = +T if y(i) >= 0 else -T
+    e(i) = y(i) - s(i)
+    q(i) = sat4(rnd(y(i), 2))
+
+``q(i)`` goes out on ``soft_data[4i+3:4i]`` for payload blocks.
+
+NLMS engine
+~~~~~~~~~~~
+
+The taps adapt at the four lanes ``L`` = 3, 9, 15 and 21, where every
+neighbour that a tap needs lies in the same block. For every block that
+adapts the taps, and for each tap position ``k``::
+
+    S(k) = sum over L of e(L) * v(L - k)
+    A(k) = sat14(A(k) - rnd(S(k) * 2**ms, p))
+    c(k) = sat6(rnd(A(k), 8))
+
+``ms`` is the NLMS step (register STEP, 0 to 7). ``p`` is the power shift,
+the position of the leading one of the signal power ``W`` (0 when ``W`` is 0
+or 1). ``W`` is a leaky mean of the squared FFE input at the same lanes,
+updated by the same blocks after ``p`` is taken::
+
+    Q = v(3)**2 + v(9)**2 + v(15)**2 + v(21)**2
+    W = usat11(W + rnd(Q - 4 * W, 6))
+
+The step shifts left before the power shift divides, so that a small
+update is not rounded away. The step range is derived in `NLMS step
+range`_.
+
+DC and gain estimator
+~~~~~~~~~~~~~~~~~~~~~
+
+The estimator reads the raw samples of pass 1 at the input of the gain
+stage, so that neither estimate depends on the other. With
+``k = floor(log2(P))``, it takes the last ``2**k`` preamble blocks (the
+*measure window*; the first blocks of a burst carry the most settling). Over
+the ``M = 24 * 2**k`` samples of the window it forms the sum ``X``, the
+largest sample ``xmax`` and the smallest ``xmin``, and computes::
+
+    dc = sat8(rnd(X * 683, 14 + k))
+    h  = (xmax - xmin + 1) >> 1
+    g  = 255                                   if h = 0
+    g  = min(255, floor((256 * G + h) / (2 * h)))   otherwise
+
+The estimator restarts at the first block of each measure window, and its
+results change only when the last block of a window has passed.
+``683 / 16384`` stands for ``1/24`` (the error is 0.05%). ``h`` is half the
+peak-to-peak swing, which does not depend on the DC level, and ``g`` is the
+rounded quotient ``128 * G / h``, which maps the peak to the gain target
+``G`` (register LEVEL, default 16). The equalizer then sets the decision
+level through its main tap.
+
+Burst state and when it is loaded
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each burst's state is loaded once, in the *load cycle*: the cycle in which
+the first read after pass 1 is issued (the first read of pass 2, or the
+first payload read when N is 1). At the end of the load cycle:
+
+==========================  ==========================================
+State                       Loaded value
+==========================  ==========================================
+``dc``, ``g``               the estimator's results for this burst
+``I``                       0
+``A(k)``                    ``TAP_INIT`` value of tap ``k`` times 256
+``W``                       ``T * T``
+==========================  ==========================================
+
+Before its first load, and after reset, ``dc`` is 0, ``g`` is 128, ``I`` is
+0, ``A(k)`` is the reset value of ``TAP_INIT`` times 256 and ``W`` is 256.
+
+Which blocks adapt
+~~~~~~~~~~~~~~~~~~
+
+Pass 1 measures DC and gain only. Its blocks travel through the datapath,
+but produce no output and adapt nothing, since the DC and gain they see are
+those of the burst before.
+
+=========================  ============================  =================================
+Block                      Adapts the wander loop        Adapts the taps
+=========================  ============================  =================================
+pass 1                     no                            no
+passes 2 to N              if CONTROL.WANDER_EN          if CONTROL.NLMS_EN
+payload                    if CONTROL.WANDER_EN          if CONTROL.NLMS_EN and the burst's
+                                                         PAYLOAD_ADAPT
+=========================  ============================  =================================
+
+Look-ahead and boundary values
+------------------------------
+
+The pre-cursor of lane 23 needs lane 0 of the next block. To keep the
+wander loop at 7 cycles, that sample is read one block early and carried
+through the gain and wander stages as the 25th lane. Block ``n`` waits in the
+look-ahead register (LA) until block ``n + 1`` of the same sequence has been
+read.
+
+A block with no successor due, that is the last block of a pass, or the
+block that carried ``burst_end``, does not wait. For such a block the FFE
+input of the look-ahead lane is 0 (``v(24) = 0``). At the first block of a
+sequence the previous-block lanes are 0 (``v(-1) = v(-2) = 0``). A pass
+therefore never takes values from another pass, and the payload never takes
+values from the preamble.
+
+Pipeline
+--------
+
+Let ``r`` be the cycle in which a read is issued to the ring. The block's
+*issue cycle* ``t``, in which it enters the gain stage, is ``r(n+1) + 2`` if
+it waits for a successor and ``r(n) + 3`` if it has none. Every later stage
+then follows at a fixed offset:
+
+=========  ===========  ==================================================
+Stage      Cycle        Work
+=========  ===========  ==================================================
+RD         r, r+1       ring read and bank select
+RR         r+2          read register
+LA         r+3, ...     look-ahead register, waits for the successor's RR
+G1         t            DC subtract; estimator input
+G2, G3     t+1, t+2     gain multiply, round and saturate
+W0         t+3          wander subtract
+F1         t+4          FFE products
+F2         t+5          FFE sum, round and saturate
+SL         t+6          decision, residual and soft value
+R1, N1     t+7          residual sum per third; NLMS products and squares
+R2, N2     t+8          integrator update; NLMS sums over the four lanes
+BC, N3     t+9          wander broadcast register; tap accumulators and ``W``
+TB         t+10         tap broadcast register
+OUT        t+7          output register, soft values at the ports in t+8
+=========  ===========  ==================================================
+
+The values that a block uses are fixed by those cycles:
+
+- ``dc`` is the value held in cycle ``t``, ``g`` the value held in ``t+1``.
+- The block at W0 in cycle ``w`` uses ``b`` from ``I`` after every update of
+  cycles up to ``w - 2``. A block's own residual therefore reaches W0 seven
+  cycles after it left W0, which is the wander loop's latency.
+- The block at F1 in cycle ``f`` uses ``c(k)`` from ``A(k)`` after every
+  update of cycles up to ``f - 2``, again seven cycles.
+- A block's NLMS update in cycle ``t+9`` uses ``p`` from ``W`` after the
+  updates of cycles up to ``t+8``, so before its own.
+
+Loop latencies count clock cycles, empty ones included. The loops'
+registers are clocked until they have drained, and an accumulator changes
+only for a valid block that adapts it. The model follows the same issue
+schedule, so an empty input cycle has the same effect in both.
+
+Burst buffer and scheduling
+---------------------------
+
+Ring
+~~~~
+
+The ring has 256 slots of one block. Six 128x64 1R1W SRAMs form it, two
+deep by three wide: column ``j`` holds lanes ``8j`` to ``8j+7`` and bank 0
+holds slots 0 to 127. A block at the ports in cycle ``a`` is in the input
+register in ``a+1`` and is written in ``a+2`` (its *write cycle* ``w``). It can
+be read from ``w+1``. No slot is read in the cycle in which it is written.
+
+Only blocks of an open burst are written, at consecutive slots. A block with
+``adc_valid`` outside a burst is ignored.
+
+Burst queue
+~~~~~~~~~~~
+
+Each burst gets a descriptor when its ``burst_start`` block is taken: its
+first slot, ``P``, and ``N`` and PAYLOAD_ADAPT from the CONTROL register as
+they stand in that cycle. The end slot is added when ``burst_end`` arrives.
+The queue holds 16 descriptors, and a burst keeps its entry until its last
+payload read. Only the oldest burst, the *head*, is read.
+
+Read rules
+~~~~~~~~~~
+
+Burst control issues at most one read a cycle:
+
+1. The head's pass 1 starts when the head became the head in an earlier
+   cycle, that is after every earlier burst's last payload read. Pass 1
+   reads preamble block ``i`` in cycle ``max(r(i-1) + 1, w(i) + 1)``.
+2. The first read of pass ``m + 1`` is issued exactly ``D = 16`` cycles after
+   the last read of pass ``m``. A later pass reads one block a cycle.
+3. The first payload read is issued at ``max(r + D, w + 1)``, where ``r`` is
+   the last read of pass N. Each later payload block is read at
+   ``max(r(i-1) + 1, w(i) + 1)``, up to the block that carried
+   ``burst_end``.
+4. After the last payload read the head leaves the queue, and the next
+   burst's pass 1 can start in the following cycle.
+
+``D`` covers the estimator (the last pass-1 block is at G1 in ``r + 3``, and
+the results are ready in ``r + 15``) and the last NLMS update of a burst
+before the next one loads its state (cycle ``t + 9`` of its last block,
+``r + 12``). Pass 1 never changes the state that an earlier burst's payload
+uses, so a burst's pass 1 may follow the previous payload at once.
+
+Ring occupancy and overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is *needed* from its write until its last read: the preamble slots
+until pass N reads them, and the payload slots until they are read. The
+occupancy is the number of slots from the head's oldest needed slot up to
+the write pointer. When a block is to be written with 256 slots needed, the
+burst it belongs to overflows:
+
+- That block and the rest of its burst are not written.
+- The burst delivers no soft value. Only the youngest burst can overflow,
+  and it has not started its payload, because a burst delivering its
+  payload frees a slot every cycle in which it writes one.
+- OVERFLOWS counts the burst once, and its descriptor is removed.
+- If it is the head, its reads stop in the write cycle of the refused
+  block, and its blocks in RD, RR and LA are dropped. The next burst can be
+  read from the following cycle. Its blocks past LA finish their way through
+  the datapath and may update the loops, which the next burst's load cycle
+  overwrites.
+
+A ``burst_start`` that finds 16 descriptors queued is refused the same way,
+and counted as an overflow.
+
+Spacing rule
+~~~~~~~~~~~~
+
+For a burst whose ``burst_start`` block arrives while earlier bursts still
+hold ``L`` unread payload blocks, the ring peaks when its payload starts, at
+about::
+
+    L + (N - 1) * P + N * D + 3
+
+slots. The upstream scheduler must keep that peak within 256 slots and must
+have at most 16 bursts started and not yet delivered. The model computes
+the exact peak of any traffic, and the testbench runs a burst whose peak is
+exactly 256 slots and one whose peak would be 257, which must overflow.
+
+At N = 3, P = 64 and D = 16 the lag at payload start is 176 blocks plus the
+pipeline. The lag drains only in empty input cycles (2.4% of cycles), so it
+takes about 7,300 cycles to drain.
+
+Protocol errors
+~~~~~~~~~~~~~~~
+
+ERRORS counts each of these, and the block is otherwise taken as stated:
+
+==============================================  =================================================
+Event                                           Outcome
+==============================================  =================================================
+``burst_start`` while a burst is open           ignored; the block belongs to the open burst
+``burst_end`` in the preamble                   ignored
+``burst_end`` outside a burst                   ignored
+``burst_preamble`` of 0                         taken as 1
+``burst_preamble`` over 64                      taken as 64
+==============================================  =================================================
+
+``burst_start``, ``burst_end`` and ``burst_preamble`` count only with
+``adc_valid``.
+
+NLMS step range
+---------------
+
+At the target amplitude ``T = 16`` the FFE inputs are near 16, so ``W`` is
+near 256 and ``p`` is 8. On a channel with a 25% post-cursor the residual is
+near 4 before training, so ``S(1)`` is near 4 x 4 x 16 = 256 and one block
+moves ``A(1)`` by ``2**ms``. One coefficient step is 256 accumulator units.
+The untrained post-cursor tap must move by about four steps (``c(1)`` near
+-4), and passes 2 and 3 of a 64-block preamble give 128 adapting blocks, so
+``ms`` of 4 or more moves it within the preamble. The error shrinks as the
+tap converges, so the default is ``ms = 5``; 7 is the largest step that
+stays stable with the 7-cycle update delay. The model's study
+(``model/study_nlms.py``) gives the trajectory that the testbench checks.
+
+Register port and resets
+------------------------
+
+The register file is in the ``clk`` domain. The front end on ``reg_clk``
+passes each access across with a four-phase level handshake: a request
+level with the address and data held, and an acknowledge level with the
+read data held. The held address, data and read data are loaded only when
+the request level rises, and are never cleared by either reset, so a reset
+of one side cannot change what the other side takes.
+
+The ``clk`` side drives a *ready* level, which is low in reset and rises 16
+``clk`` cycles after reset ends. The front end gives no ``reg_ack`` while the
+synchronized ready level is low. If ready falls while an access is waiting
+for its acknowledge, the front end lowers its request, waits for the
+acknowledge level to fall and for ready to return, and issues the same
+access again. An acknowledge therefore always means that the access took
+effect after the last ``clk`` reset. Writes and reads are idempotent, so a
+repeated access is harmless.
+
+Each reset input passes a two-flop reset synchronizer in its own domain and
+every flop takes a synchronous reset from it. A reset must be held low for
+at least four cycles of its clock, and both clocks run during reset.
+
+Clock gating
+------------
+
+Three groups of flops run behind clock gates, each with a registered
+enable that is ORed with the domain's synchronized reset, so that every
+gated flop sees clock edges throughout reset:
+
+- the lane datapath, open while a block is in flight from RR to OUT;
+- the training logic (estimator, wander integrator and broadcast, NLMS
+  engine), open while a block is in flight in those stages and in the load
+  cycle;
+- the register file, open in the cycle of a write.
+
+The gate's test enable is ``scan_en``.
+
+Test
+----
+
+The design has full scan. Flops are mapped to DFFHQN and swapped to SDFH
+after the floorplan. Eight chains run on ``clk`` and one on ``reg_clk``. No
+chain mixes clocks and none ends on a synchronizer's first stage. In shift
+mode both clocks run at 100 MHz. The SRAMs are not scanned.
