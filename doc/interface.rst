@@ -62,10 +62,10 @@ back-pressure.
 
 With no lag in the ring (every earlier block already read), the block that
 carried ``burst_end`` at the inputs in cycle ``a`` comes out with
-``soft_last`` in cycle ``a + 14``. The first payload block comes out
-``(N - 1) * (P + D) + D`` cycles or more after it would without training,
-where ``D = 16``, and the lag that this builds drains only in cycles without
-``adc_valid``.
+``soft_last`` in cycle ``a + 14``. With no lag, the first payload block
+comes out ``(N - 1) * (P + D - 1) + D - 1`` cycles later than it would
+without training, where ``D = 16``. The lag that this builds drains only in
+cycles without ``adc_valid``.
 
 Register port
 -------------
@@ -82,9 +82,15 @@ An access is a four-phase handshake, sampled on the rising edge of
 4. The block lowers ``reg_ack``. You may raise ``reg_req`` again in the
    next cycle.
 
-An access takes about 6 ``reg_clk`` cycles from request to acknowledge. The
-block gives no ``reg_ack`` while either domain is in reset, nor until 16
-``clk`` cycles after the ``clk`` domain leaves reset.
+An access takes about 6 ``reg_clk`` cycles from request to acknowledge.
+
+The reset inputs pass synchronizers, so ``reg_ack`` answers them a few cycles
+late. ``reg_ack`` falls within 3 ``reg_clk`` cycles after ``reg_rst_n`` falls.
+After ``rst_n`` falls, an access whose acknowledge was already crossing may
+still be acknowledged within 3 ``reg_clk`` cycles. That access took effect
+before the reset. Any other access waits, and is acknowledged only after
+the ``clk`` domain has left reset and been ready for 16 ``clk`` cycles and
+two more ``reg_clk`` cycles.
 
 Registers
 ---------
@@ -110,7 +116,9 @@ Address  Name        Access  Reset         Fields
 0x0013   BLOCKS      RW      0x0000_0000   [31:0] payload blocks delivered
 =======  ==========  ======  ============  =========================================================
 
-PASSES of 0 is taken as 1. A tap that TAPS = 3 does not use (``c(2)``)
+BUSY is 1 while a burst is open or queued, while a block is anywhere
+between the input register and the output register, and while the
+estimator or a loop is still working. PASSES of 0 is taken as 1. A tap that TAPS = 3 does not use (``c(2)``)
 reads 0 in TAPS. TAPS reads the reset value of TAP_INIT after reset. The
 counters wrap. A write of any value to a counter clears it.
 
@@ -164,6 +172,6 @@ Scan
 ----
 
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Chains 0 to
-7 are clocked by ``clk`` and chain 8 by ``reg_clk``. Each chain inverts,
-because the scan flop has only an inverted output. In functional mode
+7 are clocked by ``clk`` and chain 8 by ``reg_clk``. The scan flop has only
+an inverted output, so a chain of odd length inverts the data it shifts. In functional mode
 ``scan_en`` must be 0 and ``scan_in`` is ignored.

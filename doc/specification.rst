@@ -11,10 +11,11 @@ then plays the payload through the trained datapath. The slicer sends one
 250 MHz clock sets the training and reads status and counters.
 
 The block is one flat hard macro on ASAP7. Ports, registers, resets and the
-orderings that a user can observe are specified in the interface description
-(``interface.rst``). This document gives the arithmetic, the pipeline and the
-scheduling rules that the reference model in ``model/`` follows bit for bit,
-and then the clocking, test and floorplan plan.
+orderings that a user can observe are specified in the Upolu-BRX interface
+document. This document gives the arithmetic, the pipeline and the
+scheduling rules that the reference model follows bit for bit, and then the
+clocking and test plan. The floorplan and power plan is in the Upolu-BRX
+floorplan document.
 
 Terms
 -----
@@ -90,7 +91,10 @@ step ``ws`` (register STEP, 0 to 7)::
     I = sat16(I + R * 2**ws)
 
 A positive offset at the slicer gives positive residuals, raises ``I`` and
-so lowers ``v``.
+so lowers ``v``. At the target amplitude one block moves ``b`` by about
+``24 * 2**ws / 1024`` per unit of offset, and with the 7-cycle loop delay the
+loop is stable for ``ws`` up to 3. Larger steps are accepted by the register
+but make the loop oscillate. The default is 3.
 
 Feed-forward equalizer and slicer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,8 +328,10 @@ and counted as an overflow.
 Spacing rule
 ~~~~~~~~~~~~
 
-For a burst whose ``burst_start`` block arrives while earlier bursts still
-hold ``L`` unread payload blocks, the ring peaks when its payload starts, at
+Let ``L`` be the number of read cycles that earlier bursts still owe when a
+burst's ``burst_start`` block arrives: their unread payload blocks, and for a
+burst that has not reached its payload also its remaining pass reads and
+``D`` waits. The ring then peaks when the new burst's payload starts, at
 about::
 
     L + (N - 1) * P + N * D + 3
@@ -368,8 +374,7 @@ The untrained post-cursor tap must move by about four steps (``c(1)`` near
 -4), and passes 2 and 3 of a 64-block preamble give 128 adapting blocks, so
 ``ms`` of 4 or more moves it within the preamble. The error shrinks as the
 tap converges, so the default is ``ms = 5``; 7 is the largest step that
-stays stable with the 7-cycle update delay. The model's study
-(``model/study_nlms.py``) gives the trajectory that the testbench checks.
+stays stable with the 7-cycle update delay. The model's NLMS study gives the trajectory that the testbench checks.
 
 Register port and resets
 ------------------------
