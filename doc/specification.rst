@@ -311,13 +311,16 @@ occupancy is the number of slots from the head's oldest needed slot up to
 the write pointer. When a block is to be written with 256 slots needed, the
 burst it belongs to overflows:
 
-- That block and the rest of its burst are not written.
+- That block and the rest of its burst are not written. The write pointer
+  is not moved back, so the burst's written slots stay counted until the
+  head's oldest needed slot passes them.
 - The burst delivers no soft value. Only the youngest burst can overflow,
   and it has not started its payload, because a burst delivering its
   payload frees a slot every cycle in which it writes one.
 - OVERFLOWS counts the burst once, and its descriptor is removed.
-- If it is the head, its reads stop in the write cycle of the refused
-  block, and its blocks in RD, RR and LA are dropped. The next burst can be
+- If it is the head, its reads stop after the write cycle of the refused
+  block. A block issued in that cycle still goes ahead, and the blocks in
+  RD, RR and LA are dropped at its end. The next burst can be
   read from the following cycle. Its blocks past LA finish their way through
   the datapath and may update the loops, which the next burst's load cycle
   overwrites.
@@ -391,8 +394,11 @@ The ``clk`` side drives a *ready* level, which is low in reset and rises 16
 synchronized ready level is low. If ready falls while an access is waiting
 for its acknowledge, the front end lowers its request, waits for the
 acknowledge level to fall and for ready to return, and issues the same
-access again. An acknowledge therefore always means that the access took
-effect after the last ``clk`` reset. Writes and reads are idempotent, so a
+access again. The front end raises ``reg_ack`` only after ready has stayed
+high for two ``reg_clk`` cycles past the synchronized acknowledge. An
+acknowledge therefore means that the access took effect after the last
+``clk`` reset, except for an access whose acknowledge was already crossing
+when ``rst_n`` fell, within the window that the interface document gives. Writes and reads are idempotent, so a
 repeated access is harmless.
 
 Each reset input passes a two-flop reset synchronizer in its own domain and
