@@ -14,7 +14,6 @@ package brx_pkg;
   localparam int LOOKAHEAD = (TAP_FIRST < 0) ? 1 : 0;
 
   // internal number widths
-  localparam int LEVEL_BITS = 6;
   localparam int COEF_BITS = 6;
   localparam int GAIN_BITS = 8;
   localparam int RESIDUAL_BITS = 7;
@@ -26,10 +25,10 @@ package brx_pkg;
 
   // NLMS lanes
   localparam int NLMS_LANES = 4;
-  localparam int NLMS_LANE [NLMS_LANES] = '{3, 9, 15, 21};
+  localparam int NLMS_LANE_FIRST = 3;
+  localparam int NLMS_LANE_SPACING = 6;
 
   // burst buffer
-  localparam int RING_SLOTS = 256;
   localparam int SLOT_BITS = 8;
   localparam int MAX_PREAMBLE = 64;
   localparam int QUEUE_DEPTH = 16;
