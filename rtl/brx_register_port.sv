@@ -120,10 +120,6 @@ module brx_register_port
     end
   end
 
-  assign access_write = held_write;
-  assign access_address = held_address;
-  assign access_wdata = held_wdata;
-
   // bring the request level into clk
   brx_synchronizer #(
     .WIDTH (1)
@@ -166,9 +162,19 @@ module brx_register_port
     end
   end
 
+  // Copy the held access into clk when it starts, so that the register
+  // decode never reads a reg_clk flop directly.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      access_write <= held_write;
+      access_address <= held_address;
+      access_wdata <= held_wdata;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (access) begin
-      held_read <= held_write ? '0 : read_data;
+      held_read <= access_write ? '0 : read_data;
     end
   end
 
