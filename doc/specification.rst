@@ -339,8 +339,10 @@ about::
 
     L + (N - 1) * P + N * D + 3
 
-slots. The upstream scheduler must keep that peak within 256 slots and must
-have at most 16 bursts started and not yet delivered. The model computes
+slots. Exactly, the peak is ``B + (N - 1) * (P + D - 1) + D``, where ``B``
+is the number of the burst's blocks written before its pass 1 begins. The
+upstream scheduler must keep that peak within 256 slots and must have at
+most 16 bursts started and not yet delivered. The model computes
 the exact peak of any traffic, and the testbench runs a burst whose peak is
 exactly 256 slots and one whose peak would be 257, which must overflow.
 
@@ -401,8 +403,16 @@ acknowledge therefore means that the access took effect after the last
 when ``rst_n`` fell, within the window that the interface document gives. Writes and reads are idempotent, so a
 repeated access is harmless.
 
-Each reset input passes a two-flop reset synchronizer in its own domain and
-every flop takes a synchronous reset from it. A reset must be held low for
+The crossing relies on two timing facts of the two clocks, which hold at
+1.0625 GHz and 250 MHz with the four-cycle minimum reset. Ready stays low
+for at least 20 ``clk`` cycles (18.8 ns), so ``reg_clk`` samples it low at
+least twice. ``reg_rst_n`` stays low for at least four ``reg_clk`` cycles
+(16 ns), so ``clk`` samples the request level low at least twice before the
+front end can raise it again.
+
+Each reset input passes a two-flop reset synchronizer in its own domain,
+and every control flop takes a synchronous reset from it. The held address,
+data and read data have no reset, as stated above. A reset must be held low for
 at least four cycles of its clock, and both clocks run during reset.
 
 Clock gating
