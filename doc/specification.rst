@@ -318,8 +318,8 @@ burst it belongs to overflows:
   and it has not started its payload, because a burst delivering its
   payload frees a slot every cycle in which it writes one.
 - OVERFLOWS counts the burst once, and its descriptor is removed.
-- If it is the head, its reads stop after the write cycle of the refused
-  block. A block issued in that cycle still goes ahead, and the blocks in
+- If it is the head, it issues no read from the write cycle of the refused
+  block on. A block issued in that cycle still goes ahead, and the blocks in
   RD, RR and LA are dropped at its end. The next burst can be
   read from the following cycle. Its blocks past LA finish their way through
   the datapath and may update the loops, which the next burst's load cycle

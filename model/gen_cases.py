@@ -632,6 +632,38 @@ def find_spacing():
     raise RuntimeError("spacing: no gap found")
 
 
+LOAD_CUT_SEED = 6061
+
+
+def load_cut_stream(rng, gap):
+    stream = Stream(rng, empty_rate=0.0)
+    stream.burst(random_channel(rng), 64, 20)
+    stream.empty(gap)
+    stream.burst(random_channel(rng), 64, 100)
+    stream.burst(random_channel(rng), 64, 400)
+    return stream
+
+
+# gap after the first burst at which the third overflows in the cycle its pass 2 would start
+def find_load_cut():
+    for gap in range(0, 400):
+        model = BrxModel()
+        model.write_register(CONTROL, control(3, payload_adapt=True))
+        stream = load_cut_stream(np.random.default_rng(LOAD_CUT_SEED), gap)
+        cut_cycle = None
+        for cycle, entry in enumerate(stream.cycles):
+            model.step(*entry)
+            third = model.bursts[2] if len(model.bursts) > 2 else None
+            if cut_cycle is None and third is not None and third.overflowed:
+                cut_cycle = cycle
+        if cut_cycle is None:
+            continue
+        if third.pass_number == 2 and third.next_index == 0 and cut_cycle == third.pass_start \
+                and third.estimate is not None:
+            return gap
+    raise RuntimeError("spacing: no gap cuts the head at its load")
+
+
 def case_spacing():
     case = Case("spacing", 606, "spacing: ring peak and queue")
     case.configure(control=control(3, payload_adapt=True))
@@ -672,7 +704,21 @@ def case_spacing():
     cut = case.model.bursts[before + 1]
     if not cut.overflowed or cut.dropped < 2 or cut.pass_number != 2 or len(outputs) != 300:
         raise RuntimeError("spacing: head not cut in pass 2")
-    for address in (ESTIMATE, TAPS, WANDER, OVERFLOWS, BURSTS):
+
+    # STATUS shows BUSY low once the blocks in RD, RR and LA have been dropped
+    for address in (STATUS, ESTIMATE, TAPS, WANDER, OVERFLOWS, BURSTS):
+        case.read(address)
+
+    # the head overflows in the cycle of its load, after its estimate has finished
+    case.note("spacing: cut at the load")
+    gap = find_load_cut()
+    stream = load_cut_stream(np.random.default_rng(LOAD_CUT_SEED), gap)
+    before = len(case.model.bursts)
+    outputs = case.segment(stream)
+    cut = case.model.bursts[before + 2]
+    if not cut.overflowed or cut.pass_number != 2 or cut.next_index != 0 or len(outputs) != 120:
+        raise RuntimeError("spacing: head not cut at its load")
+    for address in (STATUS, ESTIMATE, TAPS, WANDER, OVERFLOWS, BURSTS):
         case.read(address)
 
     # the youngest of three bursts overflows while the oldest still plays out
