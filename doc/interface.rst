@@ -155,8 +155,10 @@ Event                                  Outcome
                                        forgotten. The register port gives no ``reg_ack``. An access waiting
                                        for its acknowledge is issued again once the ``clk`` domain is ready,
                                        and then acknowledged, so that an acknowledged write always holds.
-``reg_rst_n`` low, ``rst_n`` high      The front end returns to idle: ``reg_ack`` and ``reg_rdata`` are 0,
-                                       and no request is taken during reset. An access already passed to
+``reg_rst_n`` low, ``rst_n`` high      The front end returns to idle: ``reg_ack`` and ``reg_rdata`` are 0
+                                       from the third ``reg_clk`` edge after the fall (an acknowledge
+                                       already due may rise once before), and no request is taken
+                                       during reset. An access already passed to
                                        the ``clk`` side may take effect but is not acknowledged. Traffic,
                                        registers and counters are not affected. After reset the front end
                                        takes a new request once the ``clk`` side has dropped its

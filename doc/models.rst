@@ -142,9 +142,17 @@ leaves out the clock ratio, apart from the two timing rules below.
 Rules the specification should state
 ------------------------------------
 
-Writing the models meant deciding the following. Each is a rule that the
-specification should state, and the models check the design with these rules
-in force.
+Writing the models meant deciding the following. The models check these
+rules. The specification took all of them except burst-buffer rule 3 and
+register-port rule 5, where it keeps its own rules: the write pointer stays
+in place after a cut, and the front end drops its request when ready falls
+and issues it again. The RTL follows the specification, so for those two
+points the models check a variant of the design, not the design itself.
+Keeping the pointer in place only refuses more bursts, since the occupancy
+still spans the cut burst's slots, and the bench's cut-behind-the-head case
+shows no needed slot overwritten. Dropping the request relies on the two
+timing facts of rule 7, which the specification now states. Neither model
+has been run with these two rules of the specification.
 
 Burst buffer:
 

@@ -305,11 +305,12 @@ uses, so a burst's pass 1 may follow the previous payload at once.
 Ring occupancy and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot is *needed* from its write until its last read: the preamble slots
-until pass N reads them, and the payload slots until they are read. The
-occupancy is the number of slots from the head's oldest needed slot up to
-the write pointer. When a block is to be written with 256 slots needed, the
-burst it belongs to overflows:
+A slot is *needed* from its write through the cycle of its last read: the
+preamble slots until pass N reads them, and the payload slots until they
+are read. The occupancy is the span of slots from the head's oldest needed
+slot up to the write pointer, including the slot read in the current
+cycle. When a block is to be written with an occupancy of 256, the burst it
+belongs to overflows:
 
 - That block and the rest of its burst are not written. The write pointer
   is not moved back, so the burst's written slots stay counted until the

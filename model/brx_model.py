@@ -126,10 +126,11 @@ class Block:
 
 class BrxModel:
 
-    def __init__(self, taps=3):
+    def __init__(self, taps=3, datapath=True):
         if taps not in TAP_POSITIONS:
             raise ValueError("TAPS must be 2, 3 or 4")
         self.taps = taps
+        self.datapath = datapath
         self.positions = TAP_POSITIONS[taps]
         self.cycle = 0
         self.reset()
@@ -148,6 +149,8 @@ class BrxModel:
 
         self.write_pointer = 0
         self.ring = {}
+        self.written_slot = None
+        self.read_slot = None
         self.queue = deque()
         self.open_burst = None
         self.burst_count = 0
@@ -249,6 +252,15 @@ class BrxModel:
     def needed(self):
         return self.write_pointer - self.oldest_needed()
 
+    # slots that a queued burst still reads, oldest first
+    def needed_slots(self, burst):
+        if burst.first_slot is None:
+            return range(0)
+        end = burst.first_slot + len(burst.write_cycles)
+        if burst.phase == "pass" and burst.pass_number < burst.passes:
+            return range(burst.first_slot, end)
+        return range(burst.first_slot + burst.next_index, end)
+
     # one clock cycle
     def step(self, valid=False, samples=None, start=False, end=False, preamble=0):
         cycle = self.cycle
@@ -258,11 +270,19 @@ class BrxModel:
             if output[1]:
                 self.count(BURSTS)
 
+        self.written_slot = None
+        self.read_slot = None
         self.write_stage(cycle)
         self.input_stage(cycle)
         self.read_stage(cycle)
         self.loop_stage(cycle)
         self.datapath_stage(cycle)
+
+        # A 1R1W SRAM cannot read and write one address in a cycle.
+        if self.written_slot is not None and self.read_slot is not None \
+                and self.written_slot % RING_SLOTS == self.read_slot % RING_SLOTS:
+            raise RuntimeError("cycle %d: ring slot %d written and read in one cycle"
+                               % (cycle, self.written_slot % RING_SLOTS))
 
         if valid:
             self.input_entry = ([int(x) for x in samples], bool(start), bool(end), preamble & 0x7F)
@@ -338,7 +358,15 @@ class BrxModel:
             self.overflow(burst, cycle)
             return
         slot = self.write_pointer
+
+        # A write may never land on a slot that a queued burst still reads.
+        for queued in self.queue:
+            kept = self.needed_slots(queued)
+            if len(kept) and (slot - kept.start) % RING_SLOTS < len(kept):
+                raise RuntimeError("cycle %d: write of ring slot %d overwrites a slot that burst %d "
+                                   "still needs" % (cycle, slot % RING_SLOTS, queued.number))
         self.write_pointer += 1
+        self.written_slot = slot
         self.ring[slot] = samples
         if index == 0:
             burst.first_slot = slot
@@ -415,6 +443,7 @@ class BrxModel:
 
     def read_block(self, burst, block, cycle):
         slot = burst.first_slot + block.index
+        self.read_slot = slot
         block.read_cycle = cycle
         block.samples = self.ring[slot]
         burst.last_read = cycle
@@ -494,6 +523,10 @@ class BrxModel:
             if block.index == burst.preamble - 1:
                 burst.estimate = estimate(burst.samples_sum, burst.sample_max, burst.sample_min,
                                           burst.window_log2, self.target())
+
+        # A search over the ring schedule needs no lanes, since no read waits on their values.
+        if not self.datapath:
+            return
 
         # gain and DC stage, wander subtract
         offset = sat(rnd(wander, 10), 6)

@@ -36,7 +36,8 @@ module upolu_brx_tb;
   // Soft values may go on for RESET_PREFIX cycles after rst_n falls, while its synchronizer
   // acts. An acknowledge up to CLK_GRACE after rst_n falls, or REG_GRACE after reg_rst_n
   // falls, can still belong to an access that finished before the reset, because the
-  // ready level crosses the same kind of synchronizer as the acknowledge.
+  // ready level crosses the same kind of synchronizer as the acknowledge. Both windows are
+  // three reg_clk cycles, so reg_ack is low from the third edge after a reset falls.
   localparam int RESET_PREFIX = 5;
   localparam int LATE_LIMIT = 64;
   localparam int ACK_TIMEOUT = 600;
@@ -45,8 +46,8 @@ module upolu_brx_tb;
   localparam int READY_HOLDOFF = 16;
   localparam real REG_PERIOD = 4.0;
   localparam real REG_PHASE = 1.3;
-  localparam real CLK_GRACE = 5 * REG_PERIOD;
-  localparam real REG_GRACE = 4 * REG_PERIOD;
+  localparam real CLK_GRACE = 3 * REG_PERIOD;
+  localparam real REG_GRACE = 3 * REG_PERIOD;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -147,12 +148,14 @@ module upolu_brx_tb;
   real clk_reset_rise = -1.0;
   real reg_reset_fall = 0.0;
   real ack_rise = 0.0;
+  int ack_rises = 0;
 
   always @(posedge rst_n) clk_reset_rise = $realtime;
 
   // no acknowledge while either domain is in reset, nor before ready returns
   always @(posedge reg_ack) begin
     ack_rise = $realtime;
+    ack_rises++;
     if (!rst_n && $realtime > clk_reset_fall + CLK_GRACE)
       fail($sformatf("reg_ack rose %0.3f ns into a clk reset", $realtime - clk_reset_fall));
     if (rst_n && clk_reset_rise >= clk_reset_fall && $realtime > clk_reset_fall + CLK_GRACE
@@ -394,11 +397,13 @@ module upolu_brx_tb;
     real rise;
     real acknowledged;
     bit acked;
+    int rises;
     string when;
     string edge_name;
     string held;
     string kind;
     latency = 0.0;
+    rises = 0;
     kind = is_write ? "write" : "read";
     edge_name = "acknowledge";
     if (mode == AT_REQUEST)
@@ -451,10 +456,12 @@ module upolu_brx_tb;
           @(posedge clk);
         end else begin
           assert_reg_reset();
+          rises = ack_rises;
           abort_access = 1'b1;
           reg_req = 1'b0;
           repeat (hold) @(posedge reg_clk);
           abort_access = 1'b0;
+          rises = ack_rises - rises;
           reg_rst_n <= 1'b1;
         end
         rise = $realtime;
@@ -492,11 +499,19 @@ module upolu_brx_tb;
                $time, offset_ps, edge_name, held, kind, when,
                acknowledged - fall, access_data);
     end else begin
-      // an access cut before its acknowledge may or may not have taken effect
+      // reg_ack may still rise once before the front end's reset acts
+      if (rises > 1)
+        fail($sformatf("reg_ack rose %0d times after reg_rst_n fell", rises));
+
+      // An access cut before its acknowledge may or may not have taken effect. One whose
+      // reg_ack rose after the fall was performed by the clk side, which the reset leaves alone.
       if (acked)
         when = "acknowledged";
+      else if (rises > 0)
+        when = "acknowledged in reset";
       else
         when = "abandoned";
+      acked = acked || rises > 0;
       access(1'b0, address, '0, 1'b1);
       if (is_write && acked && access_data != (data & mask)
           || is_write && !acked && access_data != (data & mask) && access_data != previous
