@@ -1,0 +1,121 @@
+# Upolu-BRX build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+DESIGN := upolu_brx
+BUILD := build/$(DESIGN)
+FLOW_HOME ?= /opt/orfs/flow
+
+# Tool runs use eight threads, pinned so that runs repeat
+THREADS := 8
+
+export FLOW_HOME THREADS
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export BUILD_DIR := $(BUILD)
+export LIB_DIR := $(BUILD)/lib
+export TMPDIR := /tmp
+
+# RTL in the order of design.json, else the package first
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/brx_pkg.sv $(filter-out rtl/brx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+export RTL_FILES
+
+OPENROAD := openroad -no_init -no_splash -exit
+PYROAD := openroad -python -no_splash -exit
+
+# Rewrite a stamp only when the hash of its inputs changes
+# A fresh checkout has new file dates, so the stages follow content, not time.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+# Run a step with its log and its time
+define run
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "== $(1)"
+	@start=$$(date +%s); $(2) 2>&1 | tee $(BUILD)/logs/$(1).log; \
+	echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
+endef
+
+.PHONY: synth floorplan global place ci-flow ci picture clean-flow FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+global: $(BUILD)/3_2_scan.odb
+place: $(BUILD)/3_place.odb
+
+# Stage inputs
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(RTL_FILES))
+$(BUILD)/floorplan.stamp: FORCE
+	$(call stamp,flow/floorplan.tcl flow/libraries.tcl flow/macros.tcl flow/pdn.tcl flow/pins.py flow/scan.py)
+$(BUILD)/global.stamp: FORCE
+	$(call stamp,flow/global_place.tcl flow/libraries.tcl flow/density.tcl constraints/upolu_brx.func.sdc)
+$(BUILD)/stitch.stamp: FORCE
+	$(call stamp,flow/scan.py)
+$(BUILD)/place.stamp: FORCE
+	$(call stamp,flow/place.tcl flow/libraries.tcl flow/density.tcl constraints/upolu_brx.func.sdc)
+
+# Unpack the slow-corner Liberty for Yosys and ABC
+$(LIB_DIR)/unpacked:
+	@mkdir -p $(LIB_DIR)
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_{LVT,RVT,SLVT}_SS_nldm_2*.lib.gz; do \
+	    zcat $$lib > $(LIB_DIR)/$$(basename $$lib .gz); done
+	cp $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(LIB_DIR)/
+	touch $@
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.stamp $(LIB_DIR)/unpacked
+	$(call run,1_synth,yosys -c flow/synth.tcl)
+	mv $@.tmp $@
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/floorplan.stamp
+	$(call run,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$(call run,2_2_pins,$(PYROAD) flow/pins.py $(BUILD)/2_1_floorplan.odb $(BUILD)/2_2_pins.odb)
+	$(call run,2_3_scan_swap,$(PYROAD) flow/scan.py swap $(BUILD)/2_2_pins.odb $@.tmp)
+	mv $@.tmp $@
+
+$(BUILD)/3_1_global.odb: $(BUILD)/2_floorplan.odb $(BUILD)/global.stamp
+	$(call run,3_1_global,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_global.odb $(BUILD)/stitch.stamp
+	$(call run,3_2_scan_stitch,$(PYROAD) flow/scan.py stitch $< $@.tmp)
+	mv $@.tmp $@
+
+$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb $(BUILD)/place.stamp
+	$(call run,3_3_place,$(OPENROAD) flow/place.tcl)
+
+# Flow through global placement, held to the constraints and the floorplan
+ci-flow: $(BUILD)/3_2_scan.odb
+	$(call run,ci_checks_func,MODE=func $(OPENROAD) flow/checks.tcl)
+	$(call run,ci_checks_shift,MODE=shift $(OPENROAD) flow/checks.tcl)
+	$(call run,ci_floorplan,$(PYROAD) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/3_2_scan.odb)
+
+# Run what CI runs: the bench, the flow through global placement with its
+# checks, and the early sign-off of that placement
+# The README's test command: model self-tests, bench, coverage and mutants,
+# then the flow through global placement and the early sign-off on it
+ci:
+	python3 -m pytest -q tests/test_model.py
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) ci-flow
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_2_scan.odb
+
+# Draw the placed layout for the README and the run records
+picture: runs/upolu_brx_place.png
+runs/upolu_brx_place.png: $(BUILD)/3_place.odb flow/picture.py
+	$(PYROAD) flow/picture.py export $< $(BUILD)/3_place_outlines.json
+	python3 flow/picture.py draw $(BUILD)/3_place_outlines.json $@
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:
+
+-include mk/model.mk

@@ -1,0 +1,118 @@
+# Upolu-BRX sign-off
+include = "signoff/upolu_brx.limits.toml"
+design = "design.json"
+
+# About 50,000 cells flat with six SRAMs runs several times past the default
+# time-outs.
+patience = 4
+
+[files]
+synth = "build/upolu_brx/1_synth.v"
+odb = "build/upolu_brx/6_final.odb"
+gds = "build/upolu_brx/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/upolu_brx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/upolu_brx.shift.sdc"]
+
+# Every port is driven by a BUFx4 of the neighbouring block and loaded by a
+# flop input there behind about 20 um of wire.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports carry nothing in functional mode and keep the budget of the
+# burst-control ports there. While shifting, the tester reaches them through
+# the chip's pads and test routing, which takes 4 ns of the 10 ns period
+# each way.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# The functional ports keep their budgets while shifting
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "burst_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "soft_*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to SDFH after the floorplan and stitched into nine chains after global placement, so the RTL's scan outputs are tied low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the compute-domain reset is an outside pin, sampled by the two-flop reset synchronizer u_clk_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "the register-port reset is an outside pin, sampled by the two-flop reset synchronizer u_reg_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift mode every flop takes its scan input, so the raw resets reach the synchronizers' first stages only through their unused data pins"
+
+# Register-port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.request_level"]
+reason = "the request level enters clk through the two-flop synchronizer u_port.u_clk_synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.acknowledge_level", "u_port.ready"]
+reason = "the acknowledge and ready levels enter reg_clk through the two-flop synchronizer u_port.u_reg_synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.held_write", "u_port.held_address", "u_port.held_wdata"]
+reason = "the access is held from the rise of the request level and copied into clk only once the synchronized request level is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.held_read"]
+reason = "the read data is held before the acknowledge level rises and read in reg_clk only once the synchronized acknowledge level is seen"
+
+[power]
+workload = "test=workload"
