@@ -118,8 +118,8 @@ Address  Name        Access  Reset         Fields
 
 BUSY is 1 while a burst is open or queued, while a block is anywhere
 between the input register and the output register, and while the
-estimator or a loop is still working. PASSES of 0 is taken as 1. A tap that TAPS = 3 does not use (``c(2)``)
-reads 0 in TAPS. TAPS reads the reset value of TAP_INIT after reset. The
+estimator or a loop is still working. PASSES of 0 is taken as 1. TAPS = 4 uses all four taps, so TAPS shows
+``c(-1)`` to ``c(2)``. TAPS reads the reset value of TAP_INIT after reset. The
 counters wrap. A write of any value to a counter clears it.
 
 Orders and conflicts

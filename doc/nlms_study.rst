@@ -30,7 +30,8 @@ You can repeat the study with this command from the repository root:
 Results
 -------
 
-Each tap column gives ``c(-1)``, ``c(0)`` and ``c(1)`` after the NLMS update
+The design has four taps (TAPS = 4). Each tap column gives ``c(-1)``,
+``c(0)`` and ``c(1)``, the taps that the channel moves, after the NLMS update
 of the block halfway through a pass and of its last block. Pass 1 only
 measures, so the taps stay at TAP_INIT until pass 2. ``A(1)`` is the
 post-cursor accumulator and ``p`` the power shift after the last preamble
@@ -40,18 +41,19 @@ block.
 ms    pass 2 half    pass 2 end     pass 3 half    pass 3 end     A(1)     p     c(1) moved
 ====  =============  =============  =============  =============  =======  ====  ===========
 3     1 17 -1        1 18 -2        1 18 -2        1 19 -3        -730     7     3
-4     1 18 -2        1 19 -3        1 19 -4        0 20 -4        -1024    7     4
-5     1 19 -3        0 20 -4        0 20 -5        0 21 -4        -1141    7     4
-6     0 20 -4        0 21 -5        0 21 -5        0 21 -5        -1248    7     5
-7     0 21 -5        0 21 -5        0 20 -5        0 21 -4        -1022    7     4
+4     1 18 -2        1 19 -3        0 19 -4        0 20 -4        -1039    7     4
+5     1 19 -3        0 20 -4        0 20 -5        0 21 -5        -1236    7     5
+6     0 20 -5        0 20 -5        0 21 -5        0 20 -6        -1414    7     6
+7     0 21 -5        1 21 -5        -1 21 -5       -1 20 -6       -1448    7     6
 ====  =============  =============  =============  =============  =======  ====  ===========
 
 At the default step of 5 the post-cursor tap reaches -4 by the end of
-pass 2 and stays within one step of it in pass 3, so it moves by four
-coefficient steps within the preamble. The main tap rises from 16 to 21,
+pass 2 and -5 by the end of pass 3, so it moves by five coefficient steps
+within the preamble. The main tap rises from 16 to 21,
 which lifts the decision level of the trained burst to the slicer level.
 A step of 3 has not settled after three passes. Steps of 6 and 7 reach -5
-within pass 2 and then stay within one step of it.
+within pass 2 and end at -6, where the residual noise of the larger step
+shows.
 
 The power shift is 7, not the 8 of the estimate in the specification
 (section NLMS step range). The estimator sets the gain from the peak of the

@@ -4,7 +4,7 @@ Upolu-BRX specification
 Upolu-BRX is the burst receiver of one upstream port of a 50G-PON OLT. Each
 cycle of the 1.0625 GHz compute clock it can take one block of 24 eight-bit
 ADC samples. For every burst it measures the DC level and amplitude of the
-preamble, trains a baseline-wander canceller and a three-tap feed-forward
+preamble, trains a baseline-wander canceller and a four-tap feed-forward
 equalizer (FFE) by replaying the preamble from a 256-slot burst buffer, and
 then plays the payload through the trained datapath. The slicer sends one
 4-bit soft value per sample to the LDPC decoder. A register port on its own

@@ -126,7 +126,7 @@ class Block:
 
 class BrxModel:
 
-    def __init__(self, taps=3, datapath=True):
+    def __init__(self, taps=4, datapath=True):
         if taps not in TAP_POSITIONS:
             raise ValueError("TAPS must be 2, 3 or 4")
         self.taps = taps

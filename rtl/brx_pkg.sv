@@ -9,7 +9,7 @@ package brx_pkg;
   localparam int SOFT_BUS_BITS = LANES * SOFT_BITS;
 
   // equalizer size: tap positions run from TAP_FIRST to TAP_FIRST + TAPS - 1
-  localparam int TAPS = 3;
+  localparam int TAPS = 4;
   localparam int TAP_FIRST = (TAPS == 2) ? 0 : -1;
   localparam int LOOKAHEAD = (TAP_FIRST < 0) ? 1 : 0;
 
