@@ -118,8 +118,9 @@ Plan review
      - Only the loop roots sit in the middle third. The NLMS products and
        power estimate stay at their lanes, and the estimator and residual
        sums are formed in each third.
-     - The flow's density report per third at global placement, at most
-       60%, kept in the run record. Not built yet.
+     - The flow's density report per third (``flow/density.tcl``) at
+       global placement and placement, at most 60%. Placement run 2 reads
+       at most 57%.
    * - R9
      - With N = 3, P = 64 and no earlier lag, pass 3 frees each preamble
        slot as it reads it, so the ring peaks at the lag at payload start,
@@ -201,8 +202,8 @@ Second review
      - The gain comes from half the peak-to-peak swing of the raw samples,
        h = (xmax - xmin + 1) >> 1, which does not depend on DC. A bit-exact
        bench cannot show this, because the model follows the same rule.
-     - Model self-test of the estimator's independence of DC. Not built
-       yet.
+     - Model self-test ``tests/test_model.py``: the same burst at DC 0,
+       +30 and -30 gives the same gain.
    * - S6
      - The feedback delays were not defined across empty input cycles, so
        the RTL and the model could apply a wander or tap update to
@@ -237,7 +238,8 @@ Specification against the plan
      - Fixed. L is now the number of read cycles that earlier bursts still
        owe: their unread payload blocks, and for a burst not yet in its
        payload its remaining pass reads and D waits.
-     - Bench run spacing with several short bursts. Not built yet.
+     - Bench run spacing, with the exact 256-slot boundary and the
+       bursts A, B and C.
    * - P2
      - With N = 1, P = 1 and no empty cycles, the first payload block
        leaves 15 cycles later than without training, and with N = 3 and
@@ -246,7 +248,7 @@ Specification against the plan
      - Low
      - Fixed. A pass spans P - 1 cycles from its first to its last read, so
        the interface now gives the delay as (N - 1)(P + D - 1) + D - 1.
-     - Bench run passes, once the figure is corrected. Not built yet.
+     - Bench run passes.
    * - P3
      - A write takes effect in ``clk`` cycle c and ``rst_n`` falls 0.2 ns
        later. Ready falls about 2.8 ns after the acknowledge level rose, so
@@ -262,9 +264,9 @@ Specification against the plan
        cycles of ``reg_rst_n``, and after ``rst_n`` falls only an access
        whose acknowledge was already crossing, and which took effect
        before the reset, can be acknowledged within 3 ``reg_clk`` cycles.
-     - ``register_port.m``, if it models the two crossings apart. Bench run
-       reset_clk with ``rst_n`` one to three cycles after a write. Not
-       built yet.
+     - ``register_port.m``, which models the crossings apart. Bench runs
+       reset_clk and reset_reg, which hold ``reg_ack`` to the three-cycle
+       windows.
    * - P4
      - STATUS.BUSY is never defined, but the conflict table tells you to
        write STEP, LEVEL and TAP_INIT while BUSY is 0. If BUSY follows the
@@ -274,7 +276,8 @@ Specification against the plan
      - Fixed. BUSY is 1 while a burst is open or queued, while a block is
        anywhere from the input register to the output register, and while
        the estimator or a loop is still working.
-     - Bench run registers, once defined. Not built yet.
+     - Bench run registers reads BUSY while idle, and the spacing run
+       reads it after a cut head.
    * - P5
      - The wander loop gain is about 24 x 2\ :sup:`ws` / 1024 with a unit
        main tap, and with the 7-cycle delay the loop is stable only below
@@ -284,7 +287,8 @@ Specification against the plan
      - Medium
      - Fixed. The specification states 0 to 3 as the stable range of
        ``ws``, and the default is 3.
-     - Model self-test of the wander step response. Not built yet.
+     - Model self-test ``tests/test_model.py``: ``ws`` 0 to 3 settle after
+       a baseline step and 4 to 7 oscillate.
    * - P6
      - Each SDFH flop drives the next scan input from QN, so a chain
        inverts only when its length is odd. The interface description says
@@ -293,3 +297,70 @@ Specification against the plan
      - Fixed. The interface now says that a chain of odd length inverts.
        Each chain's length comes from the stitching script.
      - Scan shift simulation through every chain. Not built yet.
+
+Protocol models
+---------------
+
+The Murphi models found these cases. Their traces are in the protocol
+models document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A slot needed until its last read could be written in the cycle of
+       that read, so the 1R1W SRAM would see a read and a write of one
+       slot. Burst Z (P 64, N 3, 65 blocks) and then burst A (N 2, 600
+       blocks), input never idle, reach it at A's P of 52.
+     - High
+     - A slot stays needed through the cycle of its last read, and the
+       occupancy includes it. The model and RTL already behaved so: A
+       overflows at P 52 and fits at P 51, with no slot written and read
+       in one cycle.
+     - Bench run spacing (P 51 and P 52), and a model assertion that no
+       slot is written in the cycle it is read.
+   * - M2
+     - The spacing rule ignored earlier bursts still in their passes. Z as
+       above and A with 600 blocks and N 3 overflow at A's P of 19, with a
+       true peak of 258 against a formula of about 90.
+     - Medium
+     - The specification gives the exact peak
+       B + (N - 1)(P + D - 1) + D, with B the burst's blocks written
+       before its pass 1 begins.
+     - Bench run spacing, whose bounds come from the model's exact peak.
+   * - M3
+     - Counting needed slots, with the write pointer left in place after a
+       cut, lets a later burst overwrite a needed slot. Bursts G and H (P
+       64, 65 blocks), J (P 1, 200 blocks) and K (P 1, 500 blocks), N 3.
+     - High
+     - None needed in the design, which counts the span from the oldest
+       needed slot to the write pointer, so the cut burst's slots still
+       count. K is refused instead (OVERFLOWS 2). The burst model checks a
+       variant in which the pointer returns after a cut, and has not been
+       run with the specification's rule.
+     - Bench run spacing (cut behind the head), and a model assertion
+       that no needed slot is overwritten.
+   * - M4
+     - ``reg_ack`` can rise at the two ``reg_clk`` edges after
+       ``reg_rst_n`` falls, and after ``rst_n`` falls an access whose
+       acknowledge was crossing can be acknowledged with the write erased.
+     - Medium
+     - The interface states both windows, three ``reg_clk`` cycles from
+       the reset pin.
+     - Bench runs reset_reg and reset_clk with the model's traces.
+   * - M5
+     - With clocks of any ratio, the dropped request can be taken by the
+       ``clk`` side after its reset, and its acknowledge taken for the
+       reissue.
+     - Low
+     - Not changed in the design. The specification states the two clock
+       facts that exclude it at 1.0625 GHz and 250 MHz. The register-port
+       model checks a variant that keeps the request up.
+     - None at the ports; the bench runs only the design's clock ratio.
+

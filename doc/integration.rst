@@ -113,8 +113,9 @@ so every flop shifts. The SRAMs are not scanned, so your test program must
 treat them as black boxes. Every scan flop shifts through its inverting
 output, so a chain inverts when its length is odd. The chain lengths and
 order come with the scan definition that the stitching step writes. In
-functional mode hold ``scan_en`` at 0. The shift-mode constraints are
-planned but not written yet.
+functional mode hold ``scan_en`` at 0. The shift-mode constraints are in
+``constraints/upolu_brx.shift.sdc``, but shift timing has not yet been
+judged after a clock tree.
 
 Supplies and IR drop
 --------------------
@@ -125,10 +126,13 @@ pins are the M9 straps of its grid, 1.6 um wide at a pitch of 16.2 um
 uses every metal layer up to M9, with signals on M2 to M7 and power on M8
 and M9, so route no chip-level wire over it.
 
-The block holds its static IR drop within 2.5% of the supply on each rail,
-measured from its M9 pins with each SRAM taken at 3 mW. That 2.5% is the
-block's share only. The drop in your chip-level grid, from the bumps down to
-those pins, adds to it, so budget it within the chip's own limit.
+The block's grid is planned to hold its static IR drop within 2.5% of the
+supply on each rail, measured from its M9 pins with each SRAM taken at 3 mW.
+The sign-off IR-drop check has not run yet, so this rests on the planning
+estimate in the floorplan and power plan (Layers and power grid) and is not
+a result. That 2.5% is the block's share only. The drop in your chip-level
+grid, from the bumps down to those pins, adds to it, so budget it within the
+chip's own limit.
 
 Power figures
 -------------

@@ -27,6 +27,11 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# Repair setup
+# Sizing, buffering and Vt swaps, SLVT among them, on the paths that still
+# miss after the move to LVT.
+repair_timing -setup -repair_tns 100 -max_passes 200
+
 # Legalize
 detailed_placement
 optimize_mirroring

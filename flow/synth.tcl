@@ -4,7 +4,9 @@ yosys -import
 
 set build $::env(BUILD_DIR)
 set libs $::env(LIB_DIR)
-set period 941
+# ABC's target leaves the flop's clock-to-output and setup and the wires
+# out of the 941 ps period.
+set period 720
 
 # Pick the slow-corner cells
 set flop_lib $libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
@@ -81,3 +83,15 @@ regexp {Chip area for module '\\upolu_brx': ([0-9.]+)} $text -> area
 puts "Synthesis: $cells cells, $area um2 with the SRAMs"
 
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v.tmp
+
+# Move the logic to LVT
+# ABC picks the small regular cells because its delay model has no wires.
+# The LVT twins have the same pins and functions, and the placement repair
+# then takes SLVT only where a path still needs it.
+set netlist [open $build/1_synth.v.tmp]
+set text [read $netlist]
+close $netlist
+set text [string map {_ASAP7_75t_R\  _ASAP7_75t_L\  _ASAP7_75t_SL\  _ASAP7_75t_L\ } $text]
+set netlist [open $build/1_synth.v.tmp w]
+puts -nonewline $netlist $text
+close $netlist
