@@ -9,6 +9,13 @@ port on the south edge. This page gives what you need to place, connect,
 constrain and test the macro. What the ports do cycle by cycle is in the
 interface description.
 
+The macro is 188.514 x 96.660 um as placed in placement run 2, with the
+core 2.16 um inside each edge. Its 303 north pins run from 7.260 to
+181.212 um at 0.576 um on M5, lane 0 at the west end, each lane's
+``adc_data`` bits and then its ``soft_data`` bits, with the clock, reset and
+burst control pins in the middle. The register port and scan pins are on
+the south edge between the SRAM pairs. These figures hold until RTL freeze.
+
 Ports and budgets
 -----------------
 
