@@ -425,8 +425,9 @@ gated flop sees clock edges throughout reset:
 
 - the lane datapath, open while a block is in flight from RR to OUT;
 - the training logic (estimator, wander integrator and broadcast, NLMS
-  engine), open while a block is in flight in those stages and in the load
-  cycle;
+  engine), open while a block is in flight in those stages, from the last
+  block of a measure window until the load, and in the load cycle and the
+  cycle after it, when the broadcast registers take the loaded values;
 - the register file, open in the cycle of a write.
 
 The gate's test enable is ``scan_en``.
