@@ -44,7 +44,7 @@ define run
 	echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-.PHONY: synth floorplan global place ci-flow ci picture clean-flow FORCE
+.PHONY: synth floorplan global place ci-flow ci xcheck picture clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -99,13 +99,19 @@ ci-flow: $(BUILD)/3_2_scan.odb
 
 # Run what CI runs: the bench, the flow through global placement with its
 # checks, and the early sign-off of that placement
-# The README's test command: model self-tests, bench, coverage and mutants,
-# then the flow through global placement and the early sign-off on it
+# The README's test command: model self-tests, the four-state reset check,
+# bench, coverage and mutants, then the flow through global placement and the
+# early sign-off on it
 ci:
 	python3 -m pytest -q tests/test_model.py
+	$(MAKE) xcheck
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_2_scan.odb
+
+# Four-state reset check of the RTL in Icarus
+xcheck:
+	scripts/reset_xcheck.sh
 
 # Draw the placed layout for the README and the run records
 picture: runs/upolu_brx_place.png

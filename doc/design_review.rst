@@ -49,7 +49,9 @@ Plan review
      - Every clock gate ORs its registered enable with the synchronized
        reset of its domain, so gated flops are clocked throughout reset.
      - Bench run reset_clk, which reads every register in the first cycle
-       after reset. The four-state reset simulation is not built yet.
+       after reset. ``make xcheck``, the four-state reset simulation in
+       Icarus, passes with no control output unknown in 200 ``clk`` cycles
+       after an 8-cycle reset, and then reads CONTROL as 0x1B.
    * - R3
      - At \|v\| near 16 the power shift is 8. A 25% post-cursor leaves a
        residual near 4, so one block adds (4 x 4 x 16) >> 8 = 1 unit to a

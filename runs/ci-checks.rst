@@ -21,6 +21,11 @@ input, on a copy outside the checkout, to see it fail.
      - ``[WARNING STA-0366] port 'no_such_port' not found.`` and ``Checks:
        FAIL the func constraints match nothing somewhere or leave paths
        unconstrained``, exit 1
+   * - ``scripts/reset_xcheck.sh``
+     - a copy of the RTL with ``reg_ack <= 1'b0`` taken out of the reset
+       branch of ``brx_register_port``, passed with ``RTL_DIR``
+     - ``RESET XCHECK FAIL reg_ack=x at 34347.5 ps``, 459 failed checks,
+       exit 1
 
 Not seen failing yet: the macro legality and supply-pin parts of
 ``flow/checks.tcl``, and the floorplan check's test that no chain ends on a

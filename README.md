@@ -55,8 +55,8 @@ it:
   pending row explains.
 - Clock tree, routing, hold repair, GDS, the full sign-off, IR drop, power
   and the leakage recovery ECO have not been run.
-- The scan-shift simulation through every chain and the four-state Icarus
-  reset simulation are not written yet.
+- The scan-shift simulation through every chain is not written yet, since
+  the chains are stitched only in the database so far.
 - The Murphi models check two rules in a variant form: the burst model
   returns the write pointer after a cut, and the register-port model keeps
   the request up when ready falls. The design keeps the specification's
@@ -69,7 +69,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model self-tests (`tests/test_model.py`), `signoff run
+It runs the model self-tests (`tests/test_model.py`), the four-state
+reset check in Icarus (`make xcheck`, no control output unknown after
+reset), `signoff run
 signoff/upolu_brx.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its constraint and floorplan checks
 (`make ci-flow`), and `signoff run --early` on the placed database. It takes
@@ -85,6 +87,7 @@ Other targets:
 | `make place` | repaired and legalized placement, `3_place.odb` |
 | `make picture` | the layout picture in `runs/` |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
+| `make xcheck` | the four-state reset check in Icarus |
 
 Every stage is redone when the content of its inputs changes. Make `build/`
 a link to a folder outside the checkout if you want runs kept.
@@ -94,7 +97,7 @@ a link to a folder outside the checkout if you want runs kept.
 The project needs the `signoff` command (the project's sign-off), OpenROAD,
 Yosys with `read_slang`, Verilator, Python 3 with pytest, and the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs
-rumur. KLayout and Icarus are used by later stages.
+rumur. `make xcheck` needs Icarus Verilog. KLayout is used by later stages.
 
 ## Documents
 
