@@ -50,9 +50,10 @@ Open, each listed in `signoff/pending` where the sign-off command judges
 it:
 
 - Mutants: 25 of 30 over all modules are caught against a bar of 26. The
-  five survivors change no port (two power-saving enables, an SRAM read
-  enable while idle, and two reset values that are never read), as the
-  pending row explains.
+  five survivors change no port (a power-saving clock-gate enable, a gain
+  copy that differs only while no block uses it, an SRAM read enable while
+  idle, and two reset values that are never read), as the pending row
+  explains.
 - Clock tree, routing, hold repair, GDS, the full sign-off, IR drop, power
   and the leakage recovery ECO have not been run.
 - The scan-shift simulation through every chain is not written yet, since
