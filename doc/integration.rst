@@ -173,3 +173,9 @@ SDC                    the constraints of each mode, functional and shift
 The SRAM has only a typical timing view, which the flow times 10% slower
 and faster at both corners. Paths through the SRAMs in the Liberty model
 therefore rest on that estimate.
+
+The kit ships no layout for ``fakeregfile_128x64``. The GDS therefore holds
+the six SRAM instances as empty cells of that name, and you merge the
+memory's own layout at the chip level. Sign-off takes the SRAM as a black
+box, checking only its pins and the spacing of the block's metal to its
+obstructions.
