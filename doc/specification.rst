@@ -419,16 +419,21 @@ at least four cycles of its clock, and both clocks run during reset.
 Clock gating
 ------------
 
-Three groups of flops run behind clock gates, each with a registered
+Five clock gates serve three groups of flops, each with a registered
 enable that is ORed with the domain's synchronized reset, so that every
 gated flop sees clock edges throughout reset:
 
-- the lane datapath, open while a block is in flight from RR to OUT;
+- the lane datapath, open while a block is in flight from RR to OUT, with
+  two gates of their own for the burst buffer's read register, open when a
+  read word arrives, and for its look-ahead register, open when the read
+  register holds a word;
 - the training logic (estimator, wander integrator and broadcast, NLMS
   engine), open while a block is in flight in those stages, from the last
   block of a measure window until the load, and in the load cycle and the
   cycle after it, when the broadcast registers take the loaded values;
-- the register file, open in the cycle of a write.
+- the settings registers CONTROL to TAP_INIT, open during reset and in the
+  cycle after a write to one of them, since the write is first registered
+  so that the gate's enable comes from a flop.
 
 The gate's test enable is ``scan_en``.
 

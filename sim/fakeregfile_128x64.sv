@@ -22,6 +22,20 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Flag a read and a write of one word in one cycle
+  // The ring never reads the slot that it writes, and the macro's read data
+  // would be undefined. The first 64 edges are skipped, since reset reaches
+  // the enable flops only after a few cycles.
+  int edges = 0;
+
+  always_ff @(posedge rclk) begin
+    if (edges < 64) begin
+      edges <= edges + 1;
+    end else if (ren_in && wen_in && raddr_in == waddr_in) begin
+      $error("%m: read and write of word %0d in one cycle", raddr_in);
+    end
+  end
+
   // register the read word
   always_ff @(posedge rclk) begin
     if (ren_in) begin
