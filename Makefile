@@ -44,12 +44,16 @@ define run
 	echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-.PHONY: synth floorplan global place ci-flow ci xcheck picture clean-flow FORCE
+.PHONY: synth floorplan global place cts grt route final ci-flow ci xcheck picture clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 global: $(BUILD)/3_2_scan.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
 
 # Stage inputs
 $(BUILD)/synth.stamp: FORCE
@@ -62,6 +66,14 @@ $(BUILD)/stitch.stamp: FORCE
 	$(call stamp,flow/scan.py)
 $(BUILD)/place.stamp: FORCE
 	$(call stamp,flow/place.tcl flow/libraries.tcl flow/density.tcl constraints/upolu_brx.func.sdc)
+$(BUILD)/cts.stamp: FORCE
+	$(call stamp,flow/cts.tcl flow/libraries.tcl flow/density.tcl constraints/upolu_brx.func.sdc)
+$(BUILD)/grt.stamp: FORCE
+	$(call stamp,flow/global_route.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
+$(BUILD)/route.stamp: FORCE
+	$(call stamp,flow/detail_route.tcl)
+$(BUILD)/final.stamp: FORCE
+	$(call stamp,flow/final.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
 
 # Unpack the slow-corner Liberty for Yosys and ABC
 $(LIB_DIR)/unpacked:
@@ -90,6 +102,18 @@ $(BUILD)/3_2_scan.odb: $(BUILD)/3_1_global.odb $(BUILD)/stitch.stamp
 
 $(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb $(BUILD)/place.stamp
 	$(call run,3_3_place,$(OPENROAD) flow/place.tcl)
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(BUILD)/cts.stamp
+	$(call run,4_cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/grt.stamp
+	$(call run,5_1_grt,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/route.stamp
+	$(call run,5_2_route,$(OPENROAD) flow/detail_route.tcl)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(BUILD)/final.stamp
+	$(call run,6_final,$(OPENROAD) flow/final.tcl)
 
 # Flow through global placement, held to the constraints and the floorplan
 ci-flow: $(BUILD)/3_2_scan.odb
@@ -125,3 +149,47 @@ clean-flow:
 FORCE:
 
 -include mk/model.mk
+
+# Stream the final layout with the kit's cell layouts
+.PHONY: gds
+gds: $(BUILD)/6_final.gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(BUILD)/gds.stamp: FORCE
+	$(call stamp,flow/gds.tcl flow/gds.py)
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/gds.stamp
+	$(call run,6_2_def,ODB_FILE=$< DEF_FILE=$(BUILD)/6_final.def $(OPENROAD) flow/gds.tcl)
+	$(call run,6_3_gds,$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/6_final.def $@.tmp)
+	mv $@.tmp $@
+
+# Flush every scan chain of a database in shift mode
+ODB ?= $(BUILD)/6_final.odb
+SCAN_FLUSH_DIR := build/scan_flush/$(basename $(notdir $(ODB)))
+
+.PHONY: scan-flush
+scan-flush:
+	@mkdir -p $(SCAN_FLUSH_DIR)
+	SCAN_ODB=$(ODB) SCAN_NETLIST=$(SCAN_FLUSH_DIR)/$(DESIGN).v $(OPENROAD) scripts/scan_netlist.tcl \
+	    2>&1 | tee $(SCAN_FLUSH_DIR)/netlist.log
+	python3 -u scripts/scan_flush.py $(SCAN_FLUSH_DIR)/$(DESIGN).v 2>&1 | tee $(SCAN_FLUSH_DIR)/scan_flush.log
+
+# Measure the targets that the sign-off command does not
+# RECOVERED=1 holds the RVT floor, which only the leakage recovery meets.
+
+.PHONY: targets
+targets:
+	$(call run,targets,ODB=$(ODB) REPORT_DIR=$(BUILD)/reports RECOVERED=$(RECOVERED) $(OPENROAD) scripts/report_targets.tcl)
+
+# Full sign-off from a clean checkout
+# The layout is built to GDS, then the sign-off command and the project's own
+# checks run. Every check runs even when one before it fails, and the target
+# fails if any of them did.
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	$(MAKE) scan-flush ODB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) targets ODB=$(BUILD)/6_final.odb || status=1; \
+	if [ $$status = 0 ]; then echo "Own checks passed; the sign-off verdict is the last line of its run"; \
+	else echo "A check failed"; fi; \
+	exit $$status

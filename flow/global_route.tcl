@@ -1,0 +1,64 @@
+# Upolu-BRX global route
+
+set_thread_count $::env(THREADS)
+set build $::env(BUILD_DIR)
+set reports $build/reports
+
+read_db $build/4_cts.odb
+source flow/libraries.tcl
+set ::clock_tree_built 1
+read_sdc constraints/upolu_brx.func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Route signals on M2 to M7 and clocks on M4 to M7
+# M8 and M9 carry only the supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# Repair on routed estimates
+# scan_en is freed so that the shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
+
+# Repair slew again
+# Timing repair leaves about a hundred scan-flop outputs above the 320 ps
+# limit on routed estimates.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+
+# Check antennas on the guides
+check_antennas -report_file $reports/5_1_antennas.txt
+
+# Report timing in functional mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $reports/5_1_setup_paths.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $reports/5_1_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_electrical.txt
+report_clock_skew -setup -scenes ss > $reports/5_1_skew.txt
+report_clock_skew -hold -scenes ff >> $reports/5_1_skew.txt
+puts [format "GRT: worst setup slack at SS %.1f ps, total negative slack %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_scene ss max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd ss max]]]
+puts [format "GRT: worst hold slack at FF %.1f ps, at SS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_scene ff min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene ss min]]]
+report_design_area
+
+write_guides $build/5_1_route.guide
+write_db $build/5_1_grt.odb
