@@ -74,6 +74,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to SDFH after the floorplan and stitched into nine chains after global placement, so the RTL's scan outputs are tied low"
 
+# Unused write-data bits
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register has a field in bits 7:6, 15:14, 23:22 or 31:30, so writes ignore them (interface, Registers)"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -86,12 +92,6 @@ scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
 reason = "the register-port reset is an outside pin, sampled by the two-flop reset synchronizer u_reg_reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode every flop takes its scan input, so the raw resets reach the synchronizers' first stages only through their unused data pins"
 
 # Register-port handshake
 [[crossing]]

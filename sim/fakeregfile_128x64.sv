@@ -28,7 +28,7 @@ module fakeregfile_128x64 (
   // the enable flops only after a few cycles.
   int edges = 0;
 
-  always_ff @(posedge rclk) begin
+  always @(posedge rclk) begin
     if (edges < 64) begin
       edges <= edges + 1;
     end else if (ren_in && wen_in && raddr_in == waddr_in) begin
