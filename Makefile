@@ -44,7 +44,7 @@ define run
 	echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-.PHONY: synth floorplan global place cts grt route final ci-flow ci xcheck picture clean-flow FORCE
+.PHONY: synth floorplan global place cts grt route eco final ci-flow ci xcheck picture clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -53,6 +53,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 
 # Stage inputs
@@ -72,6 +73,8 @@ $(BUILD)/grt.stamp: FORCE
 	$(call stamp,flow/global_route.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
 $(BUILD)/route.stamp: FORCE
 	$(call stamp,flow/detail_route.tcl)
+$(BUILD)/eco.stamp: FORCE
+	$(call stamp,flow/eco.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
 $(BUILD)/final.stamp: FORCE
 	$(call stamp,flow/final.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
 
@@ -112,7 +115,10 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/grt.stamp
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/route.stamp
 	$(call run,5_2_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(BUILD)/final.stamp
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/eco.stamp
+	$(call run,5_3_eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(BUILD)/final.stamp
 	$(call run,6_final,$(OPENROAD) flow/final.tcl)
 
 # Flow through global placement, held to the constraints and the floorplan
