@@ -44,7 +44,7 @@ define run
 	echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-.PHONY: synth floorplan global place cts grt route eco final ci-flow ci xcheck picture clean-flow FORCE
+.PHONY: synth floorplan global place cts grt route final ci-flow ci xcheck picture clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -53,7 +53,6 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 
 # Stage inputs
@@ -73,8 +72,6 @@ $(BUILD)/grt.stamp: FORCE
 	$(call stamp,flow/global_route.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
 $(BUILD)/route.stamp: FORCE
 	$(call stamp,flow/detail_route.tcl)
-$(BUILD)/eco.stamp: FORCE
-	$(call stamp,flow/eco.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
 $(BUILD)/final.stamp: FORCE
 	$(call stamp,flow/final.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
 
@@ -115,10 +112,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/grt.stamp
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/route.stamp
 	$(call run,5_2_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/eco.stamp
-	$(call run,5_3_eco,$(OPENROAD) flow/eco.tcl)
-
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(BUILD)/final.stamp
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(BUILD)/final.stamp
 	$(call run,6_final,$(OPENROAD) flow/final.tcl)
 
 # Flow through global placement, held to the constraints and the floorplan
@@ -199,3 +193,16 @@ signoff: $(BUILD)/6_final.gds
 	if [ $$status = 0 ]; then echo "Own checks passed; the sign-off verdict is the last line of its run"; \
 	else echo "A check failed"; fi; \
 	exit $$status
+
+# Draw the routed layout and the global route usage for the run records
+PICTURES := build/pictures
+
+.PHONY: route-picture
+route-picture: runs/upolu_brx_route.png runs/upolu_brx_congestion.png
+$(PICTURES)/%_grid.json: $(BUILD)/%.odb flow/picture.py
+	@mkdir -p $(@D)
+	$(PYROAD) flow/picture.py grid $< $@
+runs/upolu_brx_route.png: $(BUILD)/6_final.gds $(PICTURES)/6_final_grid.json flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py gds $< $@ $(PICTURES)/6_final_grid.json
+runs/upolu_brx_congestion.png: $(BUILD)/5_1_route.guide $(PICTURES)/5_1_grt_grid.json flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py congestion $< $@ $(PICTURES)/5_1_grt_grid.json $(BUILD)/logs/5_1_grt.log

@@ -4,7 +4,7 @@ set_thread_count $::env(THREADS)
 set build $::env(BUILD_DIR)
 set reports $build/reports
 
-read_db $build/5_3_eco.odb
+read_db $build/5_2_route.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1
 read_sdc constraints/upolu_brx.func.sdc

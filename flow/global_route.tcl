@@ -20,24 +20,33 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # Repair on routed estimates
-# scan_en is freed so that the shift paths keep their hold repair.
+# scan_en is freed so that the shift paths keep their hold repair. Slew and
+# capacitance keep a 10% margin, since the extracted wires came out up to
+# 4 ps slower than these estimates.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+
+# Repair setup, then slew that sizing broke, then hold last
+# Hold keeps a 15 ps margin, since a slew repair after it once left 5 ps
+# of hold misses at FF on the extracted wires.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 200
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
-
-# Repair slew again
-# Timing repair leaves about a hundred scan-flop outputs above the 320 ps
-# limit on routed estimates.
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+
+# Repair hold once more on the new routes
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt
 
 # Check antennas on the guides
 check_antennas -report_file $reports/5_1_antennas.txt
