@@ -10,7 +10,15 @@ Run                Stage       WNS (ps)     TNS (ps)     Hold (ps)   Overflow   
 =================  ==========  ===========  ===========  ==========  ==========  ==========  ================  =====
 placement run 1    placement   -238.2       -33,042.5    -0.2        not run     not run     8,575 (56%)       3
 placement run 2    placement   +1.0         0.0          -2.6        not run     not run     9,583 (56%)       4
+route run 1        sign-off    +15.5        0.0          -4.8        0           0           8,130 (58.2%)     4
 =================  ==========  ===========  ===========  ==========  ==========  ==========  ================  =====
 
-Hold is with ideal clocks, before any hold repair. Overflow and DRC wait for
-the first routed run.
+Placement runs give hold with ideal clocks, before any hold repair. Route
+run 1 gives the sign-off's figures on extracted wires: DRC counts the
+router's markers and the deck's rules beyond a stock block's, and area is
+the cell area without fill, decap and taps, with the utilization of cells,
+taps and SRAMs over the core.
+
+Beside the runs, these records hold checks of the project's own scripts:
+``gds-checks.rst``, ``scan-flush.rst``, ``targets-checks.rst`` and
+``ci-checks.rst``.

@@ -116,3 +116,21 @@ reason = "the read data is held before the acknowledge level rises and read in r
 
 [power]
 workload = "test=workload"
+
+# Outline, fixed at RTL freeze
+# The floorplan sized the core for 53.83% starting utilization in placement
+# run 2. The die and the core keep that outline from here on.
+[[goal]]
+figure = "die_width_um"
+min = 188.51
+max = 188.52
+
+[[goal]]
+figure = "die_height_um"
+min = 96.65
+max = 96.67
+
+[[goal]]
+figure = "core_area_um2"
+min = 17008.0
+max = 17009.0

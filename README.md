@@ -9,55 +9,74 @@ replaying the preamble from a 256-slot burst buffer in six
 A four-phase register port on its own 250 MHz clock sets the training and
 reads status and counters.
 
-![Placed layout, placement run 2](runs/upolu_brx_place.png)
+![Routed layout, route run 1](runs/upolu_brx_route.png)
 
-The picture is the placed database of placement run 2: the six SRAMs in
-mirrored pairs on the south edge, samples and soft values on the north
-edge, the register port and scan on the south edge.
+The picture is the routed GDS of route run 1: the six SRAMs in mirrored
+pairs on the south edge, samples and soft values on the north edge, the
+register port and scan on the south edge. `runs/upolu_brx_congestion.png`
+maps the global route's usage, and `runs/upolu_brx_place.png` shows the
+placement.
 
 ## Status
 
-This is the trial netlist: full RTL at full size, bench passing against the
-bit-exact model, and the flow through placement. There is no clock tree,
-routing or GDS yet, so the design is **not signed off**, and the RTL is not
-frozen.
+This is the first full pass: the design is routed to GDS and the whole
+sign-off runs on it in both modes at SS, TT and FF. It is **not signed
+off**. Route run 1 failed six checks (hold by 4.8 ps, slew on two pins,
+eight unread write-data bits, a stale crossing entry, the RTL comparison and
+the missing run record), and `signoff/pending` lists what is still open.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Compute clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +1.0 ps, total negative slack 0.0 ps after placement, ideal clocks (target for this stage: -47 ps) | placement run 2 |
-| Register-port clock | 4 ns, asynchronous | crossing bounds met after placement | placement run 2 |
-| Hold | 8 ps uncertainty, at FF | -2.6 ps with ideal clocks; hold repair comes with the clock tree | placement run 2 |
+| Compute clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +15.5 ps, no negative slack, extracted | route run 1, sign-off |
+| Register-port clock | 4 ns, asynchronous | crossing bounds met, 751 ps to spare | route run 1, sign-off |
+| Hold | 8 ps uncertainty, at FF | -4.8 ps at FF, -2.2 ps at SS, 3 endpoints | route run 1, sign-off |
+| Scan shift | 100 MHz | +751 ps setup; shift flush of all nine chains passes | route run 1, sign-off and `make scan-flush` |
 | Throughput | one block per cycle, 100% of payload delivered | 100% at 2.5% empty cycles | bench run workload |
-| Cells | about 50,000 | 52,558 at TAPS = 4 (46,149 at TAPS = 3) | synthesis, placement run 2 |
-| Outline | about 2:1 at 54% starting utilization | core 184.194 x 92.340 um (1.995:1) at 53.83%, die 188.514 x 96.660 um | placement run 2 |
-| Density per third | at most 60% at global placement | 52.6%, 53.6%, 51.7% (west, middle, east); at most 56.1% after placement | placement run 2 |
+| Cells | about 50,000 | 52,552 synthesized, 58,457 placed without fill and taps | route run 1 |
+| Outline | about 2:1 at 54% starting utilization | die 188.514 x 96.660 um (18,221.8 um2), core 184.194 x 92.340 um (17,008.5 um2) at 53.83% starting utilization; 57.7% of the core after routing | placement run 2, route run 1 |
+| Density per third | at most 60% | 56.9%, 58.8%, 56.1% (west, middle, east) after routing | route run 1, `make targets` |
 | Pins | data, soft and burst on the north edge in lane order; register port and scan on the south | held by `scripts/check_floorplan.py` | `make ci-flow` |
-| Vt mix | SLVT at most 25%, RVT at least 30% after recovery | SLVT 0.2%, RVT 0.4%, LVT 99.4% after placement; no recovery yet | placement run 2 |
-| Static IR drop | at most 2.5% per rail, 3 mW per SRAM | not run | |
-| Leakage at TT, 25 C | reported after recovery | not run | |
+| Layers | signals to M7, M8 and M9 for power | no signal wire above M7 | route run 1, sign-off |
+| Static IR drop | at most 2.5% per rail, 3 mW per SRAM | 1.71% (12.0 mV) | route run 1, sign-off |
+| Vt mix | SLVT at most 25%, RVT at least 30% after recovery | SLVT 0.24%, RVT 5.6%, LVT 94.2%; no recovery yet | route run 1, `make targets` |
+| Leakage at TT, 25 C | reported after recovery | 0.84 mW at the sign-off's typical corner before recovery, of 79.5 mW in all | route run 1, sign-off |
+| DRC, LVS | no class of error beyond a stock block's | pass, no router marker | route run 1, sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | route run 1, sign-off |
 
-Figures come from commit b14f1d8 and the runs recorded in `runs/`.
+Figures come from commit 9aaf003 (flow) and the runs recorded in `runs/`:
+route run 1 in `runs/route-1.rst`.
 
-Closed: the specification, interface and review table; the Murphi models of
-the burst buffer and the register port; the reference model with its
-self-tests; RTL at full size with TAPS set from synthesis; the bench, with
-coverage; the constraints by mode; the flow through placement with its
-floorplan checks and the early sign-off.
+### RTL freeze
+
+The RTL is frozen at commit a1a1c2d. The routed timing, the scan flush, the
+crossings, the bench and the equivalence of the routed netlist with the
+synthesized one called for no RTL change. From here on an RTL change needs
+a reason from a report, a review or a failing test, written in its commit
+message. The outline that the 54% starting utilization produced is fixed
+with it, and `signoff/upolu_brx.toml` holds it as goals:
+
+| Outline | Width (um) | Height (um) | Area (um2) | Utilization |
+|---|---|---|---|---|
+| Die | 188.514 | 96.660 | 18,221.8 | |
+| Core | 184.194 | 92.340 | 17,008.5 | 53.83% at the floorplan, 57.7% routed |
+
+### Closed and open
+
+Closed: the specification, interface and review table; the Murphi models;
+the reference model; the RTL; the bench, coverage and mutants; the
+constraints by mode; the flow to GDS with clock tree, routing and fill;
+the scan flush through every chain; the four-state reset check; the target
+report; the first full sign-off.
 
 Open, each listed in `signoff/pending` where the sign-off command judges
 it:
 
-- Mutants: 25 of 30 over all modules are caught against a bar of 26. The
-  five survivors change no port (a power-saving clock-gate enable, a gain
-  copy that differs only while no block uses it, an SRAM read enable while
-  idle, and two reset values that are never read), as the pending row
-  explains.
-- Clock tree, routing, hold repair, GDS, the full sign-off, IR drop, power
-  and the leakage recovery ECO have not been run.
-- The scan-shift simulation through every chain is not written yet, since
-  the chains are stitched only in the database so far.
+- The `rtl` check finds 77 registers behind the training clock gate whose
+  next state differs from the RTL in its proof, although the routed
+  netlist is proved equal to the synthesized one and the bench passes on
+  both. The cause is not found (`runs/route-1.rst`).
+- The leakage recovery ECO, with the RVT floor of 30%, has not been run.
 - The Murphi models check two rules in a variant form: the burst model
   returns the write pointer after a cut, and the register-port model keeps
   the request up when ready falls. The design keeps the specification's
@@ -86,6 +105,15 @@ Other targets:
 | `make floorplan` | die, SRAMs, pins, grid and scan flops, `2_floorplan.odb` |
 | `make global` | global placement and stitched chains, `3_2_scan.odb` |
 | `make place` | repaired and legalized placement, `3_place.odb` |
+| `make cts` | clock trees and hold repair, `4_cts.odb` |
+| `make grt` | global route with repair on routed estimates, `5_1_grt.odb` |
+| `make route` | fill and detailed route, `5_2_route.odb` |
+| `make final` | the final database, SPEF and netlist, `6_final.odb` |
+| `make gds` | the GDS, streamed with KLayout, `6_final.gds` |
+| `make signoff` | all of the above, then the full sign-off, the scan flush, the four-state check and the target report |
+| `make scan-flush` | the shift simulation through every chain of `ODB` |
+| `make targets` | utilization, Vt mix, clock insertion and skew, density per third of `ODB` |
+| `make route-picture` | the routed layout and congestion pictures in `runs/` |
 | `make picture` | the layout picture in `runs/` |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make xcheck` | the four-state reset check in Icarus |
@@ -98,7 +126,8 @@ a link to a folder outside the checkout if you want runs kept.
 The project needs the `signoff` command (the project's sign-off), OpenROAD,
 Yosys with `read_slang`, Verilator, Python 3 with pytest, and the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs
-rumur. `make xcheck` needs Icarus Verilog. KLayout is used by later stages.
+rumur. `make xcheck` and `make scan-flush` need Icarus Verilog. `make gds`
+and the pictures need KLayout's Python module (`$PYTHON_EXE`).
 
 ## Documents
 
