@@ -217,8 +217,8 @@ M9      mesh and the block's supply pins      1.6         16.2
 
 Static IR drop must stay within 2.5% on each rail. The sign-off check takes
 its power at the typical corner, 0.7 V, so the budget is 17.5 mV on VDD and
-on VSS. The sign-off IR-drop check has not run yet, and the figures below are
-planning estimates. Each SRAM counts 3 mW, or 4.3 mA, and the six draw
+on VSS. The figures below are the planning estimates made before the first
+sign-off. Each SRAM counts 3 mW, or 4.3 mA, and the six draw
 25.7 mA. Until the sign-off power run gives the logic's share, the plan takes
 40 mW, or 57 mA. With the platform's layer resistances, and M8 at the sheet
 resistance of M7, the worst-case drop from an M9 pin to a cell in the rows is
@@ -242,3 +242,10 @@ crossings, which adds about 2.5 mV, so the planned worst case is about
 7.5 mV of the 17.5 mV. The margin covers a logic power up to about three
 times the planning figure. The 2.5% belongs to the block alone, and the
 chip-level grid that feeds the M9 pins adds its own drop.
+
+The sign-off's IR-drop check on route run 1 measured 12.0 mV, 1.71% of the
+supply, at 79.5 mW in all. Its power comes from the workload run on the
+routed netlist, and it gives the SRAMs 53.1 mW of internal power from their
+Liberty view, well above the plan's 18 mW. The drop thus rests on the
+SRAM's typical-only view and is an estimate for the SRAM share. It is 1.6
+times the planned worst case, and still within the 17.5 mV budget.

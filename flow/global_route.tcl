@@ -32,18 +32,20 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 
 # Repair setup, then slew that sizing broke, then hold last
 # Hold keeps a 15 ps margin, since a slew repair after it once left 5 ps
-# of hold misses at FF on the extracted wires.
+# of hold misses at FF on the extracted wires. Hold repair may not take
+# setup slack: allowed to, it put two hold buffers ahead of a coefficient's
+# broadcast tree and missed setup by 19 ps.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 200
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 40
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 
 # Repair hold once more on the new routes
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 40
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt
