@@ -11,10 +11,11 @@ Run                Stage       WNS (ps)     TNS (ps)     Hold (ps)   Overflow   
 placement run 1    placement   -238.2       -33,042.5    -0.2        not run     not run     8,575 (56%)       3
 placement run 2    placement   +1.0         0.0          -2.6        not run     not run     9,583 (56%)       4
 route run 1        sign-off    +15.5        0.0          -4.8        0           0           8,130 (58.2%)     4
+route run 2        sign-off    +19.0        0.0          +3.3        0           0           8,209 (58.7%)     4
 =================  ==========  ===========  ===========  ==========  ==========  ==========  ================  =====
 
 Placement runs give hold with ideal clocks, before any hold repair. Route
-run 1 gives the sign-off's figures on extracted wires: DRC counts the
+runs give the sign-off's figures on extracted wires: DRC counts the
 router's markers and the deck's rules beyond a stock block's, and area is
 the cell area without fill, decap and taps, with the utilization of cells,
 taps and SRAMs over the core.
