@@ -54,7 +54,9 @@ route run 2 in `runs/route-2.rst`, route run 1 in `runs/route-1.rst`.
 
 The RTL is frozen at commit a1a1c2d. The routed timing, the scan flush, the
 crossings, the bench and the equivalence of the routed netlist with the
-synthesized one called for no RTL change. From here on an RTL change needs
+synthesized one called for no RTL change. The open RTL comparison below has
+not pointed at an RTL fault either, since the bench passes on the routed
+netlist. From here on an RTL change needs
 a reason from a report, a review or a failing test, written in its commit
 message. The outline that the 54% starting utilization produced is fixed
 with it, and `signoff/upolu_brx.toml` holds it as goals:
@@ -128,9 +130,10 @@ Other targets:
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make xcheck` | the four-state reset check in Icarus |
 
-`make signoff` takes about two hours from a clean checkout on 8 threads:
-about 33 minutes through global route, 51 for the detailed route and 26
-for the sign-off command. The sign-off run's last line is its verdict.
+`make signoff` takes about two hours from a clean checkout on 8 threads,
+adding up the stage times of route run 2: about 33 minutes through global
+route, 51 for the detailed route and 26 for the sign-off command. It has
+run stage by stage in one checkout, not yet end to end in a fresh one. The sign-off run's last line is its verdict.
 
 Every stage is redone when the content of its inputs changes. Make `build/`
 a link to a folder outside the checkout if you want runs kept.
