@@ -159,10 +159,44 @@ proc around {name} {
     return $found
 }
 
+# Find the members on the nets of the short paths
+# A member off a path still slows it when one of its pins loads a net of
+# the path, since an RVT input has another capacitance. In route run 4 a
+# batch of cells with 407 ps or more of slack moved the worst path by
+# 0.7 ps that way, with no member on it. The 50 worst paths under the floor
+# are searched.
+proc side_loads {kind corner floor kept} {
+    set found {}
+    set type [expr {$kind eq "setup" ? "max" : "min"}]
+    foreach end [find_timing_paths -path_delay $type -scenes $corner -group_path_count 50 \
+                     -endpoint_path_count 1 -slack_max $floor] {
+        foreach pin [[$end path] pins] {
+            set net [$pin net]
+            if {$net eq "NULL" || $net eq ""} {
+                continue
+            }
+            set members [$net pin_iterator]
+            while {[$members has_next]} {
+                set member [$members next]
+                if {[$member is_top_level_port]} {
+                    continue
+                }
+                set inst [$member instance]
+                if {[dict exists $kept $inst]} {
+                    dict set found $inst 1
+                }
+            }
+            $members finish
+        }
+    }
+    return [dict keys $found]
+}
+
 # Swap a batch to RVT and undo the members that break a limit
 # Members next to an electrical violator are undone at once. Where setup
 # or hold is short, the members on the short paths are ranked by their
 # slack before the swap, and the tighter half is undone in each round.
+# Where no member lies on a short path, the members on its nets are undone.
 proc try_batch {members} {
     swap $members R
     set kept {}
@@ -173,7 +207,7 @@ proc try_batch {members} {
     for {set round 1} {1} {incr round} {
         set failures [judge]
         if {![llength $failures]} {
-            return [list [dict keys $kept] $undone $round]
+            return [list [dict keys $kept] $undone $round 0]
         }
         set culprits {}
         set short {}
@@ -186,7 +220,7 @@ proc try_batch {members} {
                     }
                 }
             } else {
-                dict set short $kind 1
+                dict lappend short $kind $corner
             }
         }
         foreach kind [dict keys $short] {
@@ -203,11 +237,18 @@ proc try_batch {members} {
             foreach entry [lrange $ranked 0 $count-1] {
                 dict set culprits [lindex $entry 0] 1
             }
+            if {![llength $ranked]} {
+                foreach corner [dict get $short $kind] {
+                    foreach inst [side_loads $kind $corner $::required($kind,$corner) $kept] {
+                        dict set culprits $inst 1
+                    }
+                }
+            }
         }
         if {![dict size $culprits] || $round >= 12} {
             progress "round $round found no member to undo for [lindex $failures 0], undoing the batch"
             swap [dict keys $kept] L
-            return [list {} $members $round]
+            return [list {} $members $round 1]
         }
         progress "round $round: [llength $failures] failures, first [lindex $failures 0], undoing [dict size $culprits]"
         swap [dict keys $culprits] L
@@ -220,9 +261,13 @@ proc try_batch {members} {
 
 # Run batches over a queue of candidates, largest slack first
 # The batch doubles when under 2% of it had to be undone and halves when
-# over 10% had to. The pass ends when a batch of the smallest size keeps
-# under half of its cells: the cells left then lie on paths that are at the
-# margin already, and each batch would cost more time than it saves.
+# over 10% had to. A batch undone whole, because no member lay on the short
+# path (the swaps moved it through the pin loads of the members' neighbours),
+# goes back to the head of the queue and is tried again in halves, down to
+# the smallest batch: route run 4 lost its 8,000 cells with the most slack
+# that way. The pass ends when a batch of the smallest size keeps under half
+# of its cells: the cells left then lie on paths that are at the margin
+# already, and each batch would cost more time than it saves.
 proc recover {queue size} {
     set rejected {}
     set moved 0
@@ -241,7 +286,14 @@ proc recover {queue size} {
             continue
         }
         set lowest [dict get $::closed_slack [lindex $members end]]
-        lassign [try_batch $members] kept undone rounds
+        lassign [try_batch $members] kept undone rounds whole
+        if {$whole && [llength $members] > $::smallest_batch} {
+            set size [expr {max($::smallest_batch, [llength $members] / 2)}]
+            set queue [concat $members $queue]
+            progress [format "batch of %d down to %.1f ps undone whole in %d rounds, trying it again in batches of %d" \
+                [llength $members] $lowest $rounds $size]
+            continue
+        }
         incr moved [llength $kept]
         set rejected [concat $rejected $undone]
         progress [format "batch of %d down to %.1f ps, %d moved, %d undone in %d rounds, %d left, setup at SS %.1f ps" \

@@ -34,12 +34,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
 # Repair setup, then slew that sizing broke, then hold
-# Hold keeps a 15 ps margin for the slew repair after it and for the
-# extracted wires. Hold repair may not take setup slack: allowed to, it put
-# two hold buffers ahead of a coefficient's broadcast tree and missed setup
-# by 19 ps.
+# Setup keeps a 10 ps margin: without one, route run 4 left global route at
+# +1.1 ps and signed off at +1.9 ps, so a run whose routed wires come out a
+# little slower than the guides' estimate would miss and leave the repair to
+# the closing ECO's detailed route of the whole die. Hold keeps a 15 ps
+# margin for the slew repair after it and for the extracted wires. Hold
+# repair may not take setup slack: allowed to, it put two hold buffers ahead
+# of a coefficient's broadcast tree and missed setup by 19 ps.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 200
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 200
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 global_route -start_incremental
