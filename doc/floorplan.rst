@@ -167,8 +167,14 @@ power estimate stay at lanes 3, 9, 15 and 21, and the estimator and residual
 sums are formed in each third. The register port and register file sit at
 the south edge west of pair 1.
 
-No third may exceed a density of 60% at global placement. The flow places for
-a target density of 60% (``flow/global_place.tcl``). ``flow/density.tcl``
+No third may exceed a density of 60% at global placement, and the target
+report holds the routed database to the same bar. The flow places for a
+target density of 60% (``flow/global_place.tcl``), with a partial blockage
+that takes 3% of the middle third's sites for the duration of global
+placement. The middle third draws more repair, hold and tree buffers than
+the sides, and without the blockage route run 4 routed it to 60.1%; the
+trials that set the 3% are in the run records (density trials).
+``flow/density.tcl``
 splits the core into thirds of 61.398 um, counts each cell in the third that
 holds its centre and divides by the rows of that third. The flow runs it
 after global placement and again after placement. Placement run 2 gave:

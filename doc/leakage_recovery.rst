@@ -35,13 +35,19 @@ violators. Then it works as follows:
 5. A member next to a new electrical violator (the net's driver and loads,
    and the drivers one stage up) is undone at once. Where setup or hold is
    short, the members whose own slack is under the margin are ranked by
-   their slack before the swap, and the tighter half is undone. The batch
-   is judged again until it passes. After twelve rounds, or when no member
-   can be blamed, the whole batch is undone.
+   their slack before the swap, and the tighter half is undone. Where no
+   member lies on a short path, the members with a pin on one of its nets
+   are undone: an RVT input has another capacitance, so a member off the
+   path still moves it through the net it loads, and a flop moves the
+   capture clock of the other flops on its leaf of the tree. The 50 worst
+   short paths are searched. The batch is judged again until it passes.
+   After twelve rounds, or when no member can be blamed, the whole batch
+   is undone.
 6. A batch starts at 8,000 cells. It doubles when under 2% of it had to be
-   undone and halves, down to 50, when over 10% had to. The pass ends when
-   a batch of 50 keeps under half of its cells. The cells left then lie on
-   paths that are at the margin already.
+   undone and halves, down to 50, when over 10% had to. A batch undone
+   whole goes back to the head of the list and is tried again in halves.
+   The pass ends when a batch of 50 keeps under half of its cells. The
+   cells left then lie on paths that are at the margin already.
 7. The driver of each slew violator that the closed database already had
    is tried in SLVT, and kept there only if that clears the pin and breaks
    nothing else.
