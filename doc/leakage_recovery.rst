@@ -30,8 +30,12 @@ violators. Then it works as follows:
    ranked by the worst setup slack at SS of the paths through them.
 3. The ranked list is taken in batches, largest slack first. Only a cell
    whose slack at that moment still meets the setup margin enters a batch.
-4. After each batch the whole design is timed at every corner, and the
-   result is judged against the margins below.
+4. After each batch the whole design is timed at every corner, with the
+   arrivals searched from scratch, and the result is judged against the
+   margins below. The timer's incremental worst slack went stale in a
+   trial on route run 4 after some hundred swaps and undos: it read
+   -755 ps of setup where a new search gave +1.21 ps, and 21.8 ps of hold
+   where a new search gave 15.3 ps.
 5. A member next to a new electrical violator (the net's driver and loads,
    and the drivers one stage up) is undone at once. Where setup or hold is
    short, the members whose own slack is under the margin are ranked by

@@ -86,11 +86,21 @@ proc electrical {} {
 # Setup and hold must stay at their margin or, where the closed database
 # was already below it, at its value. A slew, capacitance or fanout
 # violator must already be one in the closed database, and no worse.
+#
+# Each judgement times the design from scratch: in a trial on route run 4,
+# after some hundred swaps and undos, the timer's incremental worst slack
+# read -755 ps of setup at every corner where a new search gave +1.21 ps,
+# and 21.8 ps of hold where it gave 15.3 ps, so it can also hide a miss.
+proc worst_slack {corner type} {
+    return [format %.2f [sta::time_sta_ui [sta::worst_slack_scene $corner $type]]]
+}
+
 proc judge {} {
     set failures {}
+    sta::arrivals_invalid
     foreach corner $::corners {
-        set setup [format %.2f [sta::time_sta_ui [sta::worst_slack_scene $corner max]]]
-        set hold [format %.2f [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
+        set setup [worst_slack $corner max]
+        set hold [worst_slack $corner min]
         if {$setup < $::required(setup,$corner)} {
             lappend failures [list setup $corner $setup]
         }
@@ -159,36 +169,55 @@ proc around {name} {
     return $found
 }
 
-# Find the members on the nets of the short paths
-# A member off a path still slows it when one of its pins loads a net of
-# the path, since an RVT input has another capacitance. In route run 4 a
-# batch of cells with 407 ps or more of slack moved the worst path by
-# 0.7 ps that way, with no member on it. The 50 worst paths under the floor
-# are searched.
+# Find the members on the nets of the short paths' cells
+# A member off a path still moves it when one of its pins loads a net of
+# one of the path's cells: an RVT input has another capacitance, and the
+# timer gives a cell's output the worst slew of all its input arcs, so a
+# slower edge on a side input reaches the path too. A flop's clock pin
+# loads its leaf of the tree, so flops on the leaf of a path's capture or
+# launch flop move its clock. In route run 4 a batch of cells with 407 ps
+# or more of slack moved the worst path by 0.7 ps, with no member on the
+# path's own nets. The 50 worst paths under the floor are searched.
 proc side_loads {kind corner floor kept} {
     set found {}
     set type [expr {$kind eq "setup" ? "max" : "min"}]
-    foreach end [find_timing_paths -path_delay $type -scenes $corner -group_path_count 50 \
-                     -endpoint_path_count 1 -slack_max $floor] {
+    set ends [find_timing_paths -path_delay $type -scenes $corner -group_path_count 50 \
+                  -endpoint_path_count 1 -slack_max $floor]
+    set nets {}
+    foreach end $ends {
         foreach pin [[$end path] pins] {
-            set net [$pin net]
-            if {$net eq "NULL" || $net eq ""} {
+            if {[$pin is_top_level_port]} {
+                if {[$pin net] ne "NULL"} {
+                    dict set nets [$pin net] 1
+                }
                 continue
             }
-            set members [$net pin_iterator]
-            while {[$members has_next]} {
-                set member [$members next]
-                if {[$member is_top_level_port]} {
-                    continue
-                }
-                set inst [$member instance]
-                if {[dict exists $kept $inst]} {
-                    dict set found $inst 1
+            set cell_pins [[$pin instance] pin_iterator]
+            while {[$cell_pins has_next]} {
+                set net [[$cell_pins next] net]
+                if {$net ne "NULL" && $net ne ""} {
+                    dict set nets $net 1
                 }
             }
-            $members finish
+            $cell_pins finish
         }
     }
+    foreach net [dict keys $nets] {
+        set members [$net pin_iterator]
+        while {[$members has_next]} {
+            set member [$members next]
+            if {[$member is_top_level_port]} {
+                continue
+            }
+            set inst [$member instance]
+            if {[dict exists $kept $inst]} {
+                dict set found $inst 1
+            }
+        }
+        $members finish
+    }
+    progress "$kind at $corner: [llength $ends] paths under $floor ps, [dict size $nets] nets of their cells,\
+        [dict size $found] members on them"
     return [dict keys $found]
 }
 
@@ -410,7 +439,8 @@ foreach name [dict keys $slow_pins] {
     }
 }
 
-# Report the result
+# Report the result, timed from scratch
+sta::arrivals_invalid
 set mix {L 0 R 0 SL 0}
 foreach inst [dict get $groups cell] {
     dict incr mix [vt_of [get_property $inst ref_name]]
