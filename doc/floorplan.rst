@@ -13,13 +13,17 @@ as such. The first routed run replaces them.
 Size and outline
 ----------------
 
-``flow/floorplan.tcl`` sizes the core from the synthesized netlist at 54%
-utilization. It adds up the cell area, counting each DFFHQNx1 at the size of
-the SDFHx1 that replaces it, adds the SRAMs and divides by 0.54. It then takes
-a rectangle of about 2:1 with a whole number of sites across and an even
-number of rows, so that the followpins pair up. The core thus follows the RTL
-until the RTL freezes and stays fixed from then on. For the current RTL the
-script printed:
+The core is frozen with the RTL at 3,411 sites by 342 rows, 184.194 x
+92.340 um, and ``flow/floorplan.tcl`` sets it as fixed numbers. Placement
+run 2 sized it from the synthesized netlist at 54% utilization: the cell
+area, counting each DFFHQNx1 at the size of the SDFHx1 that replaces it,
+plus the SRAMs, divided by 0.54, as a rectangle of about 2:1 with a whole
+number of sites across and an even number of rows, so that the followpins
+pair up. Sized again by the same rule after the RTL change that removed
+two merged register pairs, the core came out one site narrower (route
+run 4) and missed the outline frozen with the RTL, so the script no longer
+sizes it. It still prints the netlist's utilization of the frozen core.
+For the RTL of placement run 2 the sizing printed:
 
 ======================================  ======================  ==============
 Item                                    Count                   Area (um2)
