@@ -51,13 +51,19 @@ report_eco before
 
 # Note the pins of every net
 # A net's entry holds each pin with its cell's master, place and
-# orientation, so that any added, resized, moved or swapped pin shows.
+# orientation, so that any added, resized, moved or swapped pin shows. The
+# master is named without its Vt flavour: in ASAP7 the L, R and SL variants
+# of a cell differ only in their implant layers, with the same outline and
+# pin shapes, so a Vt swap changes no wire.
+proc vt_base {master} {
+    return [regsub {_(SL|L|R)$} $master {}]
+}
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-            [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            [vt_base [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
         lappend pins [$bterm getName]
@@ -94,6 +100,115 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 2 -cap_margin 2
 repair_timing -setup -repair_tns 100 -max_passes 200
+
+# Mend hold misses by Vt first
+# A cell on a short hold path that goes to a slower Vt (SLVT to LVT, LVT
+# to RVT) adds delay without a wire change, so the database needs no new
+# detailed route. In route run 5 the one miss, -0.7 ps at FF on
+# adc_data[52], would otherwise have taken a hold buffer, and the detailed
+# route of its two nets went to 961,959 markers within its first pass. On
+# each path under the target the cell nearest the endpoint with a slower
+# flavour and 20 ps of setup slack at SS is swapped, launch and capture
+# flops excepted. A round stands only if setup at SS stays at least
+# min(before, 10 ps), hold at no corner falls, and no slew, capacitance or
+# fanout violation is added; otherwise it is undone and the hold buffers
+# below take what is left.
+proc slower_vt {master} {
+    if {[regexp {^(.*)_L$} $master -> base]} {
+        return ${base}_R
+    }
+    if {[regexp {^(.*)_SL$} $master -> base]} {
+        return ${base}_L
+    }
+    return ""
+}
+proc cell_setup_slack {inst} {
+    set worst 1e30
+    set pins [$inst pin_iterator]
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {[sta::pin_direction $pin] ni {input output} || [sta::is_clock $pin]} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    $pins finish
+    return $worst
+}
+proc eco_state {} {
+    sta::arrivals_invalid
+    return [list \
+        [sta::time_sta_ui [sta::worst_slack_scene ss max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene ff min]] \
+        [sta::time_sta_ui [sta::worst_slack_scene ss min]] \
+        [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                   + [sta::max_fanout_violation_count]}]]
+}
+set hold_target 1.5
+set vt_swapped [dict create]
+lassign [eco_state] setup_start hold_ff_start hold_ss_start electrical_start
+set setup_floor [expr {min($setup_start, 10.0)}]
+for {set round 1} {$round <= 8} {incr round} {
+    lassign [eco_state] setup_before hold_ff_before hold_ss_before electrical_before
+    set swaps [dict create]
+    set short 0
+    foreach corner {ff ss} {
+        foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 200 \
+                         -endpoint_path_count 1 -slack_max $hold_target] {
+            incr short
+            set pins [[$end path] pins]
+            set ends {}
+            foreach pin [list [lindex $pins 0] [lindex $pins end]] {
+                if {![$pin is_top_level_port]} {
+                    lappend ends [$pin instance]
+                }
+            }
+            foreach pin [lreverse $pins] {
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
+                set inst [$pin instance]
+                if {$inst in $ends || [dict exists $swaps $inst]} {
+                    continue
+                }
+                set master [get_property $inst ref_name]
+                set slower [slower_vt $master]
+                if {$slower eq "" || [cell_setup_slack $inst] < 20.0} {
+                    continue
+                }
+                dict set swaps $inst $master
+                replace_cell $inst $slower
+                break
+            }
+        }
+    }
+    if {![dict size $swaps]} {
+        puts "ECO: Vt round $round: $short hold paths under $hold_target ps, no cell to swap"
+        break
+    }
+    lassign [eco_state] setup hold_ff hold_ss electrical
+    puts [format "ECO: Vt round %d: %d hold paths under %.1f ps, %d cells slower: setup at SS %.1f ps, hold at FF %.1f, at SS %.1f ps, %d electrical violations" \
+        $round $short $hold_target [dict size $swaps] $setup $hold_ff $hold_ss $electrical]
+    if {$setup < $setup_floor || $hold_ff < $hold_ff_before || $hold_ss < $hold_ss_before
+        || $electrical > $electrical_before} {
+        dict for {inst master} $swaps {
+            replace_cell $inst $master
+        }
+        puts "ECO: Vt round $round undone"
+        break
+    }
+    dict for {inst master} $swaps {
+        puts "ECO:   [get_full_name $inst] $master to [get_property $inst ref_name]"
+        if {![dict exists $vt_swapped $inst]} {
+            dict set vt_swapped $inst $master
+        }
+    }
+}
+puts "ECO: [dict size $vt_swapped] cells moved to a slower Vt for hold"
+
 repair_timing -hold -hold_margin 1 -max_buffer_percent 10
 
 # Legalize only the new and resized cells
@@ -102,7 +217,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters_before $name]
-        && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+        && [vt_base [dict get $masters_before $name]] eq [vt_base [[$inst getMaster] getName]]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -126,10 +241,20 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $changed] nets changed: [lsort [lmap net $changed {$net getName}]]"
 
+# Note the cells whose master changed
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+puts "ECO: $resized cells changed their master"
+
 # Pass the database through when nothing changed
 # The copy takes the present time, so that make sees it newer than its
 # stamp, and the log is flushed, since exit drops what is still buffered.
-if {[llength $changed] == 0} {
+if {[llength $changed] == 0 && $resized == 0} {
     file copy -force $build/5_2_route.odb $build/5_3_eco.odb
     file mtime $build/5_3_eco.odb [clock seconds]
     puts "ECO: nothing to repair, 5_3_eco.odb is 5_2_route.odb"
@@ -137,86 +262,9 @@ if {[llength $changed] == 0} {
     exit
 }
 
-# Unroute the changed nets
-foreach net $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
-
-# Drop the guides of the nets that keep their wires
-# The router assigns tracks to every net that has guides and adds them to
-# the wires a net already has. With all guides kept, the first ECO route of
-# this design went to 1.6 million markers and then crashed. The guides are
-# kept aside for the nets that may have to be routed again below.
-set guides [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set boxes {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend boxes [list [$guide getLayer] [$guide getViaLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set guides [$net getName] $boxes
-    $net clearGuides
-}
-
-# Route the changed nets
-# The router can stop with DRT-1231 on a pin of a net that kept its wires,
-# where the pin's access points fall outside the window being routed. That
-# net is then unrouted with its guides restored, and the route is run again.
-set attempts 0
-while 1 {
-    incr attempts
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -droute_end_iter 64 \
-            -output_drc $reports/5_3_route_drc.rpt \
-            -drc_report_iter_step 5 \
-            -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {$pins eq "" || $attempts == 3} {
-        error "ECO: detailed_route failed: $message"
-    }
-    foreach {line pin} $pins {
-        set net [[$block findITerm $pin] getNet]
-        if {![dict exists $guides [$net getName]]} {
-            error "ECO: $pin of the changed net [$net getName] has no access point"
-        }
-        if {[$net getWire] eq "NULL"} {
-            continue
-        }
-        puts "ECO: $pin has no access point, [$net getName] is routed again"
-        odb::dbWire_destroy [$net getWire]
-        foreach kept [dict get $guides [$net getName]] {
-            lassign $kept layer via_layer x1 y1 x2 y2 congested jumper connected
-            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-            $guide setIsJumper $jumper
-            $guide setIsConnectedToTerm $connected
-        }
-    }
-}
-set markers [drt::detailed_route_num_drvs]
-if {$markers > 0} {
-    error "ECO: the router left $markers markers, see 5_3_route_drc.rpt"
-}
-if {![design_is_routed]} {
-    error "ECO: some nets are not routed"
-}
-
-# Fill the rows
+# Fill the rows again
+# Fill goes in before any routing, as in the route stage, so that the
+# router keeps its wires clear of the decaps' metal.
 set fill_cells {}
 foreach vt {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -227,10 +275,44 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Route the whole die again where a net changed
+# A Vt swap alone keeps every wire. Where a net changed, every signal wire
+# is destroyed and the die is routed again from the guides, as in the route
+# stage. Routing only the changed nets around the wires of the others did
+# not converge: in route run 5 two changed nets (one hold buffer) gave
+# 961,959 markers within the first pass, where route run 3 had given 12,401
+# for the same kind of change, and the first attempt of this stage 1.6
+# million and a crash.
+if {[llength $changed] > 0} {
+    global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "ECO: destroyed the wires of $destroyed nets, routing the die again"
+    detailed_route \
+        -droute_end_iter 64 \
+        -output_drc $reports/5_3_route_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    set markers [drt::detailed_route_num_drvs]
+    if {$markers > 0} {
+        error "ECO: the router left $markers markers, see 5_3_route_drc.rpt"
+    }
+} else {
+    puts "ECO: no net changed, the wires stay as routed"
+}
+if {![design_is_routed]} {
+    error "ECO: some nets are not routed"
+}
+
 # Check the new fill against the wires
-# The router did not see this fill, and a decap carries M1 shapes, so each
-# fill cell that is not where it was before is checked with the router's
-# rules.
+# The router did not see fill that moved after it, and a decap carries M1
+# shapes, so each fill cell that is not where it was before is checked with
+# the router's rules.
 set fill_markers 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
