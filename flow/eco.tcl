@@ -94,12 +94,7 @@ foreach inst [$block getInsts] {
 # Any repair here costs a detailed route over the whole die, so global route
 # keeps the wide margins and this stage acts only on misses.
 remove_fillers
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 2 -cap_margin 2
-repair_timing -setup -repair_tns 100 -max_passes 200
 
 # Mend hold misses by Vt first
 # A cell on a short hold path that goes to a slower Vt (SLVT to LVT, LVT
@@ -112,7 +107,9 @@ repair_timing -setup -repair_tns 100 -max_passes 200
 # flops excepted. A round stands only if setup at SS stays at least
 # min(before, 10 ps), hold at no corner falls, and no slew, capacitance or
 # fanout violation is added; otherwise it is undone and the hold buffers
-# below take what is left.
+# below take what is left. The swaps come before the incremental global
+# route starts: with it running, the hold repair after a swap destroyed the
+# wires of the swapped cell's two nets although it changed nothing.
 proc slower_vt {master} {
     if {[regexp {^(.*)_L$} $master -> base]} {
         return ${base}_R
@@ -209,6 +206,13 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "ECO: [dict size $vt_swapped] cells moved to a slower Vt for hold"
 
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+repair_design -slew_margin 2 -cap_margin 2
+repair_timing -setup -repair_tns 100 -max_passes 200
+
+
 repair_timing -hold -hold_margin 1 -max_buffer_percent 10
 
 # Legalize only the new and resized cells
@@ -236,6 +240,16 @@ foreach net [$block getNets] {
     }
     set name [$net getName]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        lappend changed $net
+    }
+}
+
+# Count a net that lost its wires as changed
+# A repair step can destroy a net's wires without changing its pins.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && $net ni $changed
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        puts "ECO: [$net getName] lost its wires"
         lappend changed $net
     }
 }
