@@ -145,10 +145,13 @@ proc eco_state {} {
                    + [sta::max_fanout_violation_count]}]]
 }
 set hold_target 1.5
+# ECO_VT_ROUNDS=0 leaves every hold miss to the buffers below, which takes
+# the stage through its route branch; the closing ECO record uses it so.
+set vt_rounds [expr {[info exists ::env(ECO_VT_ROUNDS)] ? $::env(ECO_VT_ROUNDS) : 8}]
 set vt_swapped [dict create]
 lassign [eco_state] setup_start hold_ff_start hold_ss_start electrical_start
 set setup_floor [expr {min($setup_start, 10.0)}]
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= $vt_rounds} {incr round} {
     lassign [eco_state] setup_before hold_ff_before hold_ss_before electrical_before
     set swaps [dict create]
     set short 0
