@@ -91,6 +91,37 @@ if top is None:
 if [cell.name for cell in layout.top_cells()] != [arguments.top]:
     fail(f"top cells {[cell.name for cell in layout.top_cells()]}, expected only {arguments.top}")
 
+# Count the vias of the DEF's routing, name by name
+# A via follows a point, and more vias may follow it at the same point,
+# as in "( 75465 83205 ) VIA23 VIA12", which the database writes once
+# extraction has ordered the wires. Each may carry a mask and, in special
+# nets, an array (DO columns BY rows STEP x y).
+def count_vias(routing):
+    tokens = re.findall(r"[()]|[^\s()]+", routing)
+    ends = {"(", ")", "NEW", ";", "RECT", "VIRTUAL"}
+    counts = {}
+    index = 0
+    while index < len(tokens):
+        if tokens[index] != ")":
+            index += 1
+            continue
+        index += 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "MASK":
+                index += 2
+                continue
+            if token in ends or token.startswith("+") or token.startswith("-"):
+                break
+            repeat = 1
+            index += 1
+            if index < len(tokens) and tokens[index] == "DO":
+                repeat = int(tokens[index + 1]) * int(tokens[index + 3])
+                index += 7
+            counts[token] = counts.get(token, 0) + repeat
+    return counts
+
+
 # Check that every DEF component and via became an instance
 with open(arguments.def_file) as file:
     text = file.read()
@@ -98,11 +129,7 @@ match = re.search(r"^COMPONENTS\s+(\d+)", text, re.MULTILINE)
 components = int(match.group(1)) if match else 0
 match = re.search(r"^(SPECIALNETS|NETS)\s.*^END NETS", text, re.MULTILINE | re.DOTALL)
 routing = match.group(0) if match else ""
-vias = {}
-pattern = r"\)\s+(?:MASK\s+\d+\s+)?([A-Za-z_][^\s;]*)(?:\s+DO\s+(\d+)\s+BY\s+(\d+))?"
-for name, columns, rows in re.findall(pattern, routing):
-    if name not in ("NEW", "RECT", "VIRTUAL", "MASK"):
-        vias[name] = vias.get(name, 0) + int(columns or 1) * int(rows or 1)
+vias = count_vias(routing)
 del text, routing
 instances = {}
 for inst in top.each_inst():

@@ -112,3 +112,23 @@ a routed one have not been streamed yet, nor have fill and decap cells. The
 script does not compare shapes with the database, nor run DRC or LVS on
 the GDS. The sign-off decks do both. The SRAM stays an empty cell, so its
 pins and obstructions are not in the GDS.
+
+Stacked vias in the DEF (route run 5)
+-------------------------------------
+
+In route run 5 the closing ECO wrote its database after extraction for the
+first time (route run 4 had passed the routed database through). The DEF
+of that database writes some vias one after another at one point, as in
+``( 75465 83205 ) VIA23 VIA12``, and the via count of ``flow/gds.py``,
+which took only the first name after a point, failed the stream::
+
+    GDS: FAIL DEF routing has 148812 vias VIA12, the layout 184088
+    GDS: FAIL DEF routing has 314199 vias VIA23, the layout 334290
+    GDS: FAIL DEF routing has 47563 vias VIA34, the layout 47566
+
+The layout's figures equal the router's own via summary of the route
+stage (184,088 up-vias on M1, 334,290 on M2, 47,566 on M3), so the count
+was wrong and the layout right. The count now takes every name after a
+point (``count_vias``). On that DEF it gives 184,088, 334,290 and 47,566,
+and on a copy with one ``VIA23 VIA12`` cut to ``VIA23`` it gives 184,087
+VIA12, one short of the layout, which the check fails.
