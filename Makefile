@@ -74,7 +74,7 @@ $(BUILD)/grt.stamp: FORCE
 $(BUILD)/route.stamp: FORCE
 	$(call stamp,flow/detail_route.tcl)
 $(BUILD)/eco.stamp: FORCE
-	$(call stamp,flow/eco.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
+	$(call stamp,flow/eco_extract.tcl flow/eco.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
 $(BUILD)/final.stamp: FORCE
 	$(call stamp,flow/final.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
 
@@ -116,6 +116,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/route.stamp
 	$(call run,5_2_route,$(OPENROAD) flow/detail_route.tcl)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/eco.stamp
+	$(call run,5_3_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run,5_3_eco,$(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(BUILD)/final.stamp

@@ -15,7 +15,8 @@ set block [ord::get_db_block]
 # Each corner gets its own read, since a single read left fast-corner hold
 # a few picoseconds off the sign-off's. The constraints are read again
 # after, since the port budgets count from the register at the mean clock
-# arrival that they pick when read.
+# arrival that they pick when read. This session extracts only after it has
+# written its database.
 define_process_corner -ext_model_index 0 X
 proc extract {spef} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -46,7 +47,14 @@ proc report_eco {step} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-extract $build/5_3_routed.spef
+# Read the routed database's parasitics
+# flow/eco_extract.tcl extracts them in a session of its own, since the
+# extraction re-encodes the wires that this stage writes (the reason is
+# given there).
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/5_3_routed.spef
+}
+read_sdc constraints/upolu_brx.func.sdc
 report_eco before
 
 # Note the pins of every net
