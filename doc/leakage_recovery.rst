@@ -50,8 +50,10 @@ violators. Then it works as follows:
 6. A batch starts at 8,000 cells. It doubles when under 2% of it had to be
    undone and halves, down to 50, when over 10% had to. A batch undone
    whole goes back to the head of the list and is tried again in halves.
-   The pass ends when a batch of 50 keeps under half of its cells. The
-   cells left then lie on paths that are at the margin already.
+   The pass ends after the first batch of 50. The cells left then lie on
+   paths whose slack the earlier batches have used: in route run 5 the
+   batches of 62 to 125 moved 24 to 72 cells each, about 50 s of timing
+   apiece, with 6,900 candidates left.
 7. The driver of each slew violator that the closed database already had
    is tried in SLVT, and kept there only if that clears the pin and breaks
    nothing else.

@@ -294,9 +294,13 @@ proc try_batch {members} {
 # path (the swaps moved it through the pin loads of the members' neighbours),
 # goes back to the head of the queue and is tried again in halves, down to
 # the smallest batch: route run 4 lost its 8,000 cells with the most slack
-# that way. The pass ends when a batch of the smallest size keeps under half
-# of its cells: the cells left then lie on paths that are at the margin
-# already, and each batch would cost more time than it saves.
+# that way. The pass ends after the first batch of the smallest size: the
+# cells left then lie on paths whose slack the earlier batches have used.
+# In route run 5 the batches had halved to 62 cells after 1,587 s, moving
+# 24 to 72 cells each, some 0.1% of the cells for 50 s of timing, with
+# 6,900 candidates left. The earlier rule went on while a batch of the
+# smallest size kept half of its cells; the candidates left come to 138
+# such batches, nearly two hours at that pace.
 proc recover {queue size} {
     set rejected {}
     set moved 0
@@ -328,7 +332,7 @@ proc recover {queue size} {
         progress [format "batch of %d down to %.1f ps, %d moved, %d undone in %d rounds, %d left, setup at SS %.1f ps" \
             [llength $members] $lowest [llength $kept] [llength $undone] $rounds [llength $queue] \
             [sta::time_sta_ui [sta::worst_slack_scene ss max]]]
-        if {$size == $::smallest_batch && 2 * [llength $kept] < [llength $members]} {
+        if {[llength $members] <= $::smallest_batch} {
             progress "stopping with [llength $queue] candidates untried"
             return [list $moved [concat $rejected $queue]]
         }
