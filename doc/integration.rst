@@ -15,9 +15,7 @@ stands 2.16 um inside each edge. Its 303 north pins run from 7.260 to
 ``adc_data`` bits and then its ``soft_data`` bits, with the clock, reset and
 burst control pins in the middle. The 104 register port and scan pins are
 on M5 on the south edge, between the SRAM pairs. Every pin lies on the die
-edge. The GDS of route run 4 is one site (0.054 um)
-narrower, 188.460 um, since its floorplan sized the core before it was
-held to this outline. Take the outline above for your floorplan.
+edge. The GDS of route run 5 has this outline.
 
 Ports and budgets
 -----------------
