@@ -195,16 +195,23 @@ East     lanes 16-23, look-ahead lane, pair 2        4,784 um2  51.7% (2,475 um2
 =======  ==========================================  =========  ===================  ===================
 
 Each third holds one pair, so the rows come to the same 4,784 um2 in each.
-After global placement the 7,558 um2 of cells are the synthesized logic with
-its scan flops and the taps. Placement (``flow/place.tcl``) adds the port
-buffers and the repair and brings them to 7,897 um2, and
-``report_design_area`` then gives 9,583 um2 with the SRAMs, or 56% of the
-core. The middle third stays 6.4 points under the limit at global placement,
-so no block needs to move. The flow has no hold repair yet. By estimate, a
-third of the hold buffers adds 1.6 to 2.4 points to each third, which would
-bring the middle third to 58.5% at most after placement. If a later run
-shows a third over 60% at global placement, move the burst queue, which is
-in no loop, west of pair 1 first.
+The table is placement run 2's, before the flow repaired hold and built the
+clock tree. Those add more to the middle third than to the sides: in route
+run 4, without the blockage, it grew from 54.3% at global placement to
+60.1% routed. Route run 5, with the blockage, gave (west, middle, east):
+
+=====================  ======  ======  ======
+Stage                  West    Middle  East
+=====================  ======  ======  ======
+global placement       53.3%   52.2%   52.4%
+placement              55.5%   54.6%   54.7%
+clock tree             57.4%   56.8%   56.6%
+routed, final          58.3%   57.8%   57.5%
+=====================  ======  ======  ======
+
+The routed figures are the target report's on the closed database. No
+block had to move; if a later run puts a third over 60%, move the burst
+queue, which is in no loop, west of pair 1 first.
 
 Layers and power grid
 ---------------------

@@ -61,7 +61,8 @@ your clock's jitter and skew to the block must stay within that. In shift
 mode both clocks run at 100 MHz under the same names.
 
 The clock insertion below runs from the clock pin to the registers' and
-SRAMs' clock pins, without your driver, in route run 2. The earliest and
+SRAMs' clock pins, without your driver, on the recovered database of
+route run 5. The earliest and
 latest figures are the Liberty model's clock tree path arcs for a rising
 edge, and the mean is the mean arrival at the registers, from which the port
 budgets count.
@@ -69,10 +70,10 @@ budgets count.
 =========  ======  ==============  ===========  ==============
 Clock      Corner  Earliest (ps)   Mean (ps)    Latest (ps)
 =========  ======  ==============  ===========  ==============
-clk        SS      230.2           251.1        321.2
-clk        FF      137.6           153.9        189.3
-reg_clk    SS      52.8            57.9         63.2
-reg_clk    FF      32.9            36.4         40.4
+clk        SS      233.6           252.3        324.6
+clk        FF      141.4           155.0        193.3
+reg_clk    SS      52.9            56.3         59.9
+reg_clk    FF      32.3            34.8         37.3
 =========  ======  ==============  ===========  ==============
 
 The latest ``clk`` arrivals are at the SRAMs' clock pins.
@@ -142,7 +143,7 @@ order come with the scan definition that the stitching step writes. Hold
 timing arc in the Liberty model, so let it settle before the first shift
 edge. The shift-mode constraints are in
 ``constraints/upolu_brx.shift.sdc``, and sign-off met them at every corner in
-route run 2.
+route run 5.
 
 Placement and keep-outs
 -----------------------
@@ -247,14 +248,17 @@ two resets, a clock-to-output arc at every output and the clock insertion
 at ``clk`` and ``reg_clk``. The scan
 ports are timed in it as well. The model is meant for implementation and
 planning. Compared with the block's own timing under the same constraints
-in views run 1, it is optimistic in two ways:
+in views run 2 (route run 5's recovered database), it is optimistic in two
+ways:
 
 - It is written without the block's 5% on-chip variation, so input setup
-  comes out up to 17 ps better at SS and 12 ps at FF, and input hold up to
-  26 ps at SS and 12 ps at FF.
+  comes out up to 22 ps better at SS and 13 ps at FF, and input hold up to
+  26 ps at SS and 11 ps at FF.
 - It has one clock-to-output delay per edge, the late one, which also
   serves hold. Hold at your registers after the block's outputs comes out
-  up to 23 ps better at SS and 13 ps at FF.
+  up to 26 ps better at SS and 14 ps at FF.
+
+Its late clock-to-output is 3 to 9 ps pessimistic.
 
 Keep that margin on paths into and out of the block, or time them flat with
 ``upolu_brx.v`` and ``upolu_brx.spef`` for every instance, which is how you
