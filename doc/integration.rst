@@ -177,8 +177,8 @@ by V9 or with M9 of your own on the same tracks. The block uses every metal
 layer up to M9, with signals on M2 to M7 and power on M8 and M9.
 
 The block's own static IR drop, measured from its M9 pins by sign-off with
-the power of the workload below, is at most 12.9 mV (1.84%) on either rail
-on the recovered database of route run 4, within the 2.5% budget on each
+the power of the workload below, is at most 12.0 mV (1.71%) on either rail
+on the recovered database of route run 5, within the 2.5% budget on each
 rail. It rests on the SRAMs' typical-only power view and is an estimate in
 that share. The drop in your chip-level grid, from the bumps down to those
 pins, adds to it, so budget the sum within the chip's own limit.
@@ -188,22 +188,22 @@ Power figures
 
 Sign-off runs the sustained workload of the testbench on the final netlist
 with extracted parasitics at 941 ps, at the typical corner (0.7 V, 25 C).
-The figures below are those of the recovered database of route run 4,
+The figures below are those of the recovered database of route run 5,
 the one that the views are written from.
 
 ========================  ====================  =====================
 Figure                    One instance          Eight instances
 ========================  ====================  =====================
-Total                     78.5 mW               628.2 mW
+Total                     78.4 mW               627.6 mW
 SRAMs                     53.1 mW               424.8 mW
-Registers                 9.7 mW                77.4 mW
-Logic                     11.7 mW               93.9 mW
-Clock tree                4.0 mW                32.0 mW
-Leakage                   0.80 mW               6.41 mW
+Registers                 9.6 mW                77.0 mW
+Logic                     11.7 mW               93.5 mW
+Clock tree                4.0 mW                32.2 mW
+Leakage                   0.80 mW               6.36 mW
 ========================  ====================  =====================
 
 Of the leakage, the SRAM models give 773 uW at TT and the standard cells
-26 uW, after the recovery moved 70.5% of them to RVT (leakage recovery
+20 uW, after the recovery left 81.3% of them in RVT (leakage recovery
 document).
 
 The SRAM figure comes from the SRAM's typical-only Liberty view and is an

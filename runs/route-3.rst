@@ -58,7 +58,9 @@ reads them again after the wires, and acts only on misses, with margins
 that cover rounding, since any change costs a detailed route of that
 length. That no marker was left shows that keeping guides only for the
 unrouted nets cures the 1.6 million markers of the first ECO attempt
-(closing ECO record).
+(closing ECO record). Route run 5 disproved that: the same
+script reached 961,959 markers in its first pass there, and the stage now
+routes the whole die again when a net changes (route run 5 record).
 
 Figures
 -------

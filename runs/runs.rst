@@ -14,6 +14,7 @@ route run 1        sign-off    +15.5        0.0          -4.8        0          
 route run 2        sign-off    +19.0        0.0          +3.3        0           0           8,209 (58.7%)     4
 route run 3        sign-off    +6.5         0.0          -2.1        0           0           not run           4
 route run 4        sign-off    +1.9         0.0          +5.9        0           0           8,210 (58.7%)     4
+route run 5        sign-off    +25.6        0.0          +3.3        0           0           8,218 (58.7%)     4
 =================  ==========  ===========  ===========  ==========  ==========  ==========  ================  =====
 
 Placement runs give hold with ideal clocks, before any hold repair. Route
@@ -23,15 +24,19 @@ the cell area without fill, decap and taps, with the utilization of cells,
 taps and SRAMs over the core.
 
 Route run 3 (``route-3.rst``) was judged by the sign-off's ``slack``,
-``electrical`` and ``clocks`` checks only. Route run 4 (``route-4.rst``) is
-the clean run of ``make signoff`` in a fresh clone. The leakage recovery
-ran on route run 2 (``eco-1.rst``) and on route run 4 (``eco-2.rst``):
+``electrical`` and ``clocks`` checks only. Route runs 4 (``route-4.rst``)
+and 5 (``route-5.rst``) are clean runs of ``make signoff`` in a fresh
+clone; route run 5 is the first with the frozen core and the middle-third
+blockage (``density-1.rst``), and the release. The leakage recovery ran on
+route run 2 (``eco-1.rst``), route run 4 (``eco-2.rst``) and route run 5
+(``eco-3.rst``):
 
 =================  ==============  ===========  ===========  ==========  ==========
 Run                Database        RVT          SLVT         Setup (ps)  Hold (ps)
 =================  ==============  ===========  ===========  ==========  ==========
 leakage ECO 1      route run 2     80.28%       0.24%        +10.2       +6.8
 leakage ECO 2      route run 4     70.51%       0.19%        +1.9        +6.5
+leakage ECO 3      route run 5     81.26%       0.25%        +10.5       +4.3
 =================  ==============  ===========  ===========  ==========  ==========
 
 The RTL comparison runs are in ``rtl-1.rst``, the clock tree diagnosis in

@@ -9,54 +9,53 @@ replaying the preamble from a 256-slot burst buffer in six
 A four-phase register port on its own 250 MHz clock sets the training and
 reads status and counters.
 
-<img src="runs/upolu_brx_recovered.png" alt="Recovered layout, route run 4" width="600">
+<img src="runs/upolu_brx_recovered.png" alt="Recovered layout, route run 5" width="600">
 
-The picture is the GDS of the recovered database of route run 4: the six
+The picture is the GDS of the recovered database of route run 5: the six
 SRAMs in mirrored pairs on the south edge, samples and soft values on the
 north edge, the register port and scan on the south edge.
 `runs/upolu_brx_congestion.png` maps the global route's usage.
 
 ## Status
 
-Route run 4, the clean run of `make signoff` from a fresh clone, builds
-the closed database, its leakage recovery and both sign-offs. It is **not
-signed off**. Both sign-off runs pass every check but `goals`: 27 checks on
-the closed database and 28 on the recovered one, among them setup and hold
-in both modes at every corner, slew and capacitance, the RTL comparison,
-equivalence, gate-level simulation, DRC, LVS, IR drop and, for the
-recovered database, the frozen layout. `goals` fails because the die came
-out one site narrower than the outline frozen with the RTL, so both
-verdicts are SIGNOFF FAIL. The project's target report misses the density
-bar in the middle third (60.1% against 60%). Release 1.0 has not been made:
-`signoff run --release` was not run, since both runs already fail `goals`
-and the release bars allow nothing open.
+**Signed off and released (release 1.0).** Route run 5, the clean run of
+`make signoff` from a fresh clone, builds the closed database, its leakage
+recovery and both sign-offs. Both give **SIGNOFF PASS**: 28 checks on the
+closed database and 29 on the recovered one, `goals` among them. Both
+pass again under `signoff run --release` (closed: 29 passed, with the
+recorded figures compared; recovered: RELCOUNT). The project's own checks
+all pass: the scan flush of both databases, the four-state reset check,
+both target reports (density of each third at most 60%, the RVT floor on
+the recovered database), the Vt report and the hand-off views, each read
+back. Nothing is listed in `signoff/pending`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Compute clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +1.9 ps closed, +1.9 ps recovered, extracted | route run 4, sign-off |
-| Register-port clock | 4 ns, asynchronous | crossings and their bounds met | route run 4, sign-off |
-| Hold | 8 ps uncertainty, at FF | +5.9 ps closed, +6.5 ps recovered, both modes | route run 4, sign-off |
-| Scan shift | 100 MHz | +743 ps setup; shift flush of all nine chains passes on both databases | route run 4, sign-off and `make scan-flush` |
-| Throughput | one block per cycle, 100% of payload delivered | 100% at 2.5% empty cycles | route run 4, bench run workload |
-| Cells | about 50,000 | 52,472 synthesized, 59,347 routed without fill, taps and ties | route run 4, sign-off and `make targets` |
-| Outline | fixed at RTL freeze: die 188.514 x 96.660 um (18,221.0 to 18,222.5 um2) | **missed**: die 188.460 x 96.660 um (18,216.5 um2), core 184.140 x 92.340 um; the floorplan now holds the frozen core, not yet run to sign-off | route run 4, sign-off `goals` |
-| Density per third | at most 60% | **missed**: 57.6%, 60.1%, 55.9% (west, middle, east) | route run 4, `make targets` |
+| Compute clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +25.6 ps closed, +10.5 ps recovered, extracted | route run 5, sign-off |
+| Register-port clock | 4 ns, asynchronous | crossings and their bounds met | route run 5, sign-off |
+| Hold | 8 ps uncertainty, at FF | +3.3 ps closed, +4.3 ps recovered, both modes | route run 5, sign-off |
+| Scan shift | 100 MHz | +741 ps setup; shift flush of all nine chains passes on both databases | route run 5, sign-off and `make scan-flush` |
+| Throughput | one block per cycle, 100% of payload delivered | 100% at 2.5% empty cycles | route run 5, bench run workload |
+| Cells | about 50,000 | 52,472 synthesized, 59,392 routed without fill, taps and ties | route run 5, sign-off and `make targets` |
+| Outline | fixed at RTL freeze: die 188.514 x 96.660 um (18,221.0 to 18,222.5 um2) | die 188.514 x 96.660 um (18,221.8 um2), core 184.194 x 92.340 um | route run 5, sign-off `goals` |
+| Density per third | at most 60% | 58.3%, 57.8%, 57.5% (west, middle, east) | route run 5, `make targets` |
 | Pins | data, soft and burst on the north edge in lane order; register port and scan on the south | held by `scripts/check_floorplan.py` | `make ci-flow` |
-| Layers | signals to M7, M8 and M9 for power | no signal wire above M7 | route run 4, sign-off |
-| Static IR drop | at most 2.5% per rail, 3 mW per SRAM | 1.86% closed, 1.84% recovered | route run 4, sign-off |
-| Vt mix | SLVT at most 25%, RVT at least 30% after recovery | closed: LVT 93.1%, RVT 6.7%, SLVT 0.19%; recovered: LVT 29.3%, RVT 70.5%, SLVT 0.19% | route run 4, `make targets` and `make eco-targets` |
-| Leakage at TT, 25 C | reported before and after recovery | 0.84 mW closed, 0.80 mW recovered on the workload, of 79.4 and 78.5 mW in all; standard cells 62.8 uW closed, 26.0 uW recovered (default activity) | route run 4, sign-off and `make vt-report` |
-| Slew, capacitance, fanout | Liberty's limits | no pin over a limit at any corner, on both databases | route run 4, sign-off |
-| DRC, LVS | no class of error beyond a stock block's | pass, no router marker | route run 4, sign-off |
-| RTL comparison | the netlist proved equal to the RTL | 7 of 7 items, 76 of 19,890 points on random cycles | route run 4, sign-off `rtl` |
-| Coverage | 90% of lines and branches | 100% and 100% | route run 4, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 90% (27 of 30), 95% (19 of 20) | route run 4, sign-off |
+| Layers | signals to M7, M8 and M9 for power | no signal wire above M7 | route run 5, sign-off |
+| Static IR drop | at most 2.5% per rail, 3 mW per SRAM | 1.72% closed, 1.71% recovered (VDD) | route run 5, sign-off |
+| Vt mix | SLVT at most 25%, RVT at least 30% after recovery | closed: LVT 93.0%, RVT 6.7%, SLVT 0.25%; recovered: LVT 18.5%, RVT 81.3%, SLVT 0.25% | route run 5, `make targets` and `make eco-targets` |
+| Leakage at TT, 25 C | reported before and after recovery | 0.84 mW closed, 0.80 mW recovered on the workload, of 79.4 and 78.4 mW in all; standard cells 63.2 uW closed, 20.3 uW recovered (default activity) | route run 5, sign-off and `make vt-report` |
+| Slew, capacitance, fanout | Liberty's limits | no pin over a limit at any corner, on both databases | route run 5, sign-off |
+| DRC, LVS | no class of error beyond a stock block's | pass, no router marker | route run 5, sign-off |
+| RTL comparison | the netlist proved equal to the RTL | 7 of 7 items, 82 of 19,890 points on random cycles | route run 5, sign-off `rtl` |
+| Coverage | 90% of lines and branches | 100% and 100% | route run 5, sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 90% (27 of 30), 95% (19 of 20) | route run 5, sign-off |
 
-Figures come from route run 4, the clean run of `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone at commit 01a958b
-(`runs/route-4.rst`), and its recovered database (`runs/eco-2.rst`).
-`runs/signoff.csv` holds that run's recorded figures, and `runs/runs.rst`
-lists every run.
+Figures come from route run 5, the clean run of `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone (`runs/route-5.rst`), whose last
+stages and sign-offs ran at commit 3f85804, and from its recovered database
+(`runs/eco-3.rst`). The release runs ran on the same build at the same
+commit. Later commits change only documents and records. `runs/signoff.csv`
+holds that run's recorded figures, and `runs/runs.rst` lists every run.
 
 ### Closed and open
 
@@ -64,35 +63,34 @@ Closed: the specification, interface and review table; the Murphi models;
 the reference model; the RTL, with the two register pairs that synthesis
 merged removed (`runs/rtl-1.rst`); the bench, coverage and mutants; the
 constraints by mode; the flow to GDS with clock tree, routing, fill and a
-closing ECO stage on the extracted wires; slew and capacitance met at the
-cause, by a 20% margin at global route; hold met after the constraints are
-read again once the wires are known (`runs/route-3.rst`); the leakage
-recovery ECO with its own sign-off configuration, 70.5% RVT with no new
-violation; the Vt report; the hand-off views; the scan flush of both
-databases; the four-state reset check; the clean run, recorded.
+closing ECO stage on the extracted wires, which mends hold by Vt swaps
+without a new route and otherwise routes the die again; the frozen
+outline; the density of each third, held by a partial blockage over the
+middle third during global placement (`runs/density-1.rst`); slew and
+capacitance met at the cause, by a 20% margin at global route; setup met
+with a 10 ps repair margin at global route; the leakage recovery ECO with
+its own sign-off configuration, 81.3% RVT with no new violation; the Vt
+report; the hand-off views; the scan flush of both databases; the
+four-state reset check; the clean run, recorded; release 1.0.
 
-Open:
+Open, and weaknesses found:
 
-- `goals`: the outline of route run 4 is one site narrower than the frozen
-  one, because the floorplan stage sized the core from the synthesized area
-  and the RTL change after freeze made the netlist smaller. The floorplan
-  stage now holds the frozen core of 3,411 sites by 342 rows (commit
-  ef7bb8f). `make ci-flow` gives the frozen die with it, but no full run
-  has followed, so no sign-off figure comes from it.
-- Density: the middle third is at 60.1%, over the 60% bar, in route run 4
-  (59.3% in route run 2). The frozen core adds about 0.03 points of room
-  there, which does not close it.
-- Setup slack at SS is +1.9 ps, against +19.0 ps in route run 2. The worst
-  paths run from `slicer_level` into the taps' copies of `p`, and no run has
-  shown why they lost margin.
-- The leakage recovery left the 8,000 cells with the most slack in LVT:
-  their batch moved the worst setup path by 0.7 ps, and the ECO could blame
-  no member (`runs/eco-2.rst`).
-- The clock tree spreads 92 ps at SS on the ungated branch, mostly at the
-  SRAM clock pins. It costs no setup slack; a trial that retimes the SRAM
-  buffers is recorded (`runs/cts-balance.rst`), not adopted.
-- The closing ECO's detailed route runs over the whole die, about an hour,
-  whatever the change. Route run 4 needed none.
+- The closing ECO's route branch routes the whole die again, about 50 to
+  75 minutes, whatever the change. It routed clean in its one trial
+  (`runs/route-5.rst`) but has not produced a signed-off database. Routing
+  the changed nets alone around the others' wires diverged (961,959
+  markers in the first pass); whether the re-encoding of the wires by the
+  extraction causes that was not tested.
+- The leakage recovery ends after its first batch of 50 cells and leaves
+  6,850 candidates, 11.5% of the cells, in LVT. Its side-load search and
+  retry in halves did not act in route run 5.
+- The clock tree spreads 86 ps at SS on the ungated branch, mostly at the
+  SRAM clock pins; the worst setup path pays 46 ps of skew between a gated
+  branch and the lanes. A trial that retimes the SRAM buffers is recorded
+  (`runs/cts-balance.rst`), not adopted.
+- Hold at FF is the tightest figure: +3.3 ps on an ADC input whose
+  register's clock arrives 22 ps after the mean from which the input budgets
+  count. The closing ECO mended it from -0.7 ps with one Vt swap.
 - The Murphi models check two rules in a variant form: the burst model
   returns the write pointer after a cut, and the register-port model keeps
   the request up when ready falls. The design keeps the specification's
@@ -141,10 +139,12 @@ Other targets:
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make xcheck` | the four-state reset check in Icarus |
 
-In route run 4, `make signoff` took 98 minutes from a clean clone on 8
-threads to the closed GDS, and the sign-off runs, the leakage recovery, the
-project's own checks and the views took 63 minutes more (the run was
-started a second time from the closing ECO stage, `runs/route-4.rst`).
+In route run 5, `make signoff` took 96 minutes from a clean clone on 8
+threads to the routed database, and the closing ECO, final and GDS stages
+11 minutes more. The closed database's sign-off took 23 minutes beside the
+leakage recovery (23 minutes), and the recovered database's sign-off, the
+own checks and the views followed (the run was started again from the
+closing ECO stage after fixes to the project's scripts, `runs/route-5.rst`).
 Each sign-off run's last line is its verdict. Pass `SIGNOFF_ARGS=--record`
 or `--release` to both runs. The developers' notes (`DEVELOPERS.md`) tell how to link `build/` and
 restart a stage.
