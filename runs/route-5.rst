@@ -181,3 +181,38 @@ stage's took 46 at 8 threads alone), and the whole stage 87. Its markers
 fell as the route stage's did (12,926, 1,149, 595, 8, 0). Setup moved from
 25.6 to 23.9 ps at SS. That database was not signed off and is not the one
 of record.
+
+Recovered database and release 1.0
+----------------------------------
+
+``make eco`` and the rest of ``make signoff`` ran on at commit 3f85804:
+the leakage recovery (leakage ECO 3 record), the recovered database's
+sign-off with ``--record``, the scan flush of both databases, the
+four-state reset check, both target reports, the Vt report and the views
+(views run 2 record). The recovered database's sign-off gave ``SIGNOFF
+PASS upolu_brx_leakage: 29 passed``, and every own check passed::
+
+    SCAN FLUSH PASS 9 chains, 6243 flops, 55 s        (closed)
+    SCAN FLUSH PASS 9 chains, 6243 flops, 59 s        (recovered)
+    RESET XCHECK PASS
+    Targets: PASS density_thirds, 58.3, 57.8, 57.5% west to east, taps included
+    Targets: PASS rvt_share, 81.26% (48261 of 59392 cells)
+    Views: all views in build/views read back
+
+Then ``signoff run --release`` ran on both configurations in the same
+clone, each with its own ``--out``::
+
+    SIGNOFF PASS upolu_brx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS upolu_brx_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars add ``record``, which compares the run's figures with
+``runs/signoff.csv`` (16 of 16 items passed in each). A first release run
+of the recovered database, started beside its ``--record`` run, read the
+figures of route run 4 and failed ``record`` on the wire length (280,033
+against 274,082 um); it was run again once the record had been written.
+
+Time: 96 minutes from the clean clone to the routed database, 11 for the
+closing ECO, final and GDS stages, 23 for the closed sign-off beside the
+23-minute leakage recovery, and 35 for the recovered sign-off beside its
+release run and the own checks (about 55 with the restarts' waits). Nothing
+is listed in ``signoff/pending``.

@@ -22,8 +22,9 @@ north edge, the register port and scan on the south edge.
 `make signoff` from a fresh clone, builds the closed database, its leakage
 recovery and both sign-offs. Both give **SIGNOFF PASS**: 28 checks on the
 closed database and 29 on the recovered one, `goals` among them. Both
-pass again under `signoff run --release` (closed: 29 passed, with the
-recorded figures compared; recovered: RELCOUNT). The project's own checks
+pass again under `signoff run --release`, which also compares the
+recorded figures (closed: 29 passed; recovered: 30 passed). Release 1.0 is
+the build of commit 3f85804. The project's own checks
 all pass: the scan flush of both databases, the four-state reset check,
 both target reports (density of each third at most 60%, the RVT floor on
 the recovered database), the Vt report and the hand-off views, each read
@@ -109,7 +110,9 @@ reset), `signoff run
 signoff/upolu_brx.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its constraint and floorplan checks
 (`make ci-flow`), and `signoff run --early` on the placed database. It takes
-about 16 minutes on 8 threads (944 s in a clean clone at commit 7eb7398).
+about 16 minutes on 8 threads (1,177 s in a clean clone at commit 246d12c,
+with the machine shared with a sign-off run; 926 s alone at commit
+2e09620).
 
 Other targets:
 
