@@ -214,5 +214,5 @@ against 274,082 um); it was run again once the record had been written.
 Time: 96 minutes from the clean clone to the routed database, 11 for the
 closing ECO, final and GDS stages, 23 for the closed sign-off beside the
 23-minute leakage recovery, and 35 for the recovered sign-off beside its
-release run and the own checks (about 55 with the restarts' waits). Nothing
+release run and the own checks. Nothing
 is listed in ``signoff/pending``.
