@@ -35,7 +35,7 @@ back. Nothing is listed in `signoff/pending`.
 | Compute clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +25.6 ps closed, +10.5 ps recovered, extracted | route run 5, sign-off |
 | Register-port clock | 4 ns, asynchronous | crossings and their bounds met | route run 5, sign-off |
 | Hold | 8 ps uncertainty, at FF | +3.3 ps closed, +4.3 ps recovered, both modes | route run 5, sign-off |
-| Scan shift | 100 MHz | +741 ps setup; shift flush of all nine chains passes on both databases | route run 5, sign-off and `make scan-flush` |
+| Scan shift | 100 MHz | +741 ps setup closed, +677 ps recovered; shift flush of all nine chains passes on both databases | route run 5, sign-off and `make scan-flush` |
 | Throughput | one block per cycle, 100% of payload delivered | 100% at 2.5% empty cycles | route run 5, bench run workload |
 | Cells | about 50,000 | 52,472 synthesized, 59,392 routed without fill, taps and ties | route run 5, sign-off and `make targets` |
 | Outline | fixed at RTL freeze: die 188.514 x 96.660 um (18,221.0 to 18,222.5 um2) | die 188.514 x 96.660 um (18,221.8 um2), core 184.194 x 92.340 um | route run 5, sign-off `goals` |
@@ -49,7 +49,7 @@ back. Nothing is listed in `signoff/pending`.
 | DRC, LVS | no class of error beyond a stock block's | pass, no router marker | route run 5, sign-off |
 | RTL comparison | the netlist proved equal to the RTL | 7 of 7 items, 82 of 19,890 points on random cycles | route run 5, sign-off `rtl` |
 | Coverage | 90% of lines and branches | 100% and 100% | route run 5, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 90% (27 of 30), 95% (19 of 20) | route run 5, sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | closed 90% (27 of 30), 95% (19 of 20); recovered 86.7% (26 of 30; one mutant proved equivalent in the closed run survived here), 95% | route run 5, sign-off |
 
 Figures come from route run 5, the clean run of `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone (`runs/route-5.rst`), whose last
