@@ -125,7 +125,7 @@ Other targets:
 | `make cts` | clock trees and hold repair, `4_cts.odb` |
 | `make grt` | global route with repair on routed estimates, `5_1_grt.odb` |
 | `make route` | fill and detailed route, `5_2_route.odb` |
-| `make route-eco` | the closing ECO on the extracted wires, `5_3_eco.odb` (passed through when nothing misses) |
+| `make route-eco` | the closing ECO on the extracted wires, `5_3_eco.odb`: hold mended by Vt swaps first, the die routed again only if a net changes, passed through when nothing misses |
 | `make final` | the final database, SPEF and netlist, `6_final.odb` |
 | `make gds` | the GDS, streamed with KLayout, `6_final.gds` |
 | `make eco` | the leakage recovery into `build/upolu_brx_leakage`: database, netlist, SPEF and GDS |
