@@ -110,9 +110,7 @@ reset), `signoff run
 signoff/upolu_brx.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its constraint and floorplan checks
 (`make ci-flow`), and `signoff run --early` on the placed database. It takes
-about 16 minutes on 8 threads (1,177 s in a clean clone at commit 246d12c,
-with the machine shared with a sign-off run; 926 s alone at commit
-2e09620).
+about 15 minutes on 8 threads (908 s in a clean clone at commit f33c77e).
 
 Other targets:
 
