@@ -77,7 +77,9 @@ An access is a four-phase handshake, sampled on the rising edge of
    stable.
 2. The block raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
    ``reg_ack`` is high. For a write, the register holds the new value by the
-   time ``reg_ack`` rises, and ``reg_rdata`` is 0.
+   time ``reg_ack`` rises, and ``reg_rdata`` is 0. A counter is cleared in
+   one ``clk`` cycle before that and counts events again from that cycle,
+   so it can read more than 0 by the time ``reg_ack`` rises.
 3. You lower ``reg_req``. The address and data may then change.
 4. The block lowers ``reg_ack``. You may raise ``reg_req`` again in the
    next cycle.
@@ -110,37 +112,75 @@ Address  Name        Access  Reset         Fields
 0x0009   ESTIMATE    RO      0x0000_8000   [7:0] ``dc``, [15:8] ``g``, as last loaded
 0x000A   TAPS        RO      see below     tap values in use, laid out as TAP_INIT
 0x000B   WANDER      RO      0x0000_0000   [15:0] wander integrator ``I``
-0x0010   BURSTS      RW      0x0000_0000   [15:0] bursts delivered (``soft_last`` given)
-0x0011   OVERFLOWS   RW      0x0000_0000   [15:0] bursts refused or cut by overflow
-0x0012   ERRORS      RW      0x0000_0000   [15:0] protocol errors
-0x0013   BLOCKS      RW      0x0000_0000   [31:0] payload blocks delivered
+0x0010   BURSTS      RW      0x0000_0000   [15:0] bursts delivered (``soft_last`` given), wraps
+0x0011   OVERFLOWS   RW      0x0000_0000   [15:0] bursts refused or cut by overflow, saturates
+0x0012   ERRORS      RW      0x0000_0000   [15:0] protocol errors, saturates
+0x0013   BLOCKS      RW      0x0000_0000   [31:0] payload blocks delivered, wraps
 =======  ==========  ======  ============  =========================================================
 
 BUSY is 1 while a burst is open or queued, while a block is anywhere
 between the input register and the output register, and while the
 estimator or a loop is still working. PASSES of 0 is taken as 1. TAPS = 4 uses all four taps, so TAPS shows
-``c(-1)`` to ``c(2)``. TAPS reads the reset value of TAP_INIT after reset. The
-counters wrap. A write of any value to a counter clears it.
+``c(-1)`` to ``c(2)``. TAPS reads the reset value of TAP_INIT after reset.
+
+Counters
+~~~~~~~~
+
+A write of any value to a counter clears it. BURSTS and BLOCKS wrap, so you
+can leave them running and take totals from the difference of two reads.
+OVERFLOWS and ERRORS saturate. In every ``clk`` cycle each of them takes
+``min(base + n, 0xFFFF)``, where ``base`` is 0 in the cycle in which a
+write to it takes effect and its value otherwise, and ``n`` is the number
+of its events in that cycle. Neither holds any state beyond its 16 bits.
+Either one therefore reads the number of its events since the last write
+or ``rst_n``, and 0xFFFF means 65,535 or more. Release 1.0 wrapped all four
+counters, and the ID register reads the same in both releases.
+
+OVERFLOWS takes at most one event in a cycle. ERRORS takes at most two, one
+for the block's ``burst_start`` or ``burst_preamble`` and one for its
+``burst_end``, because ``burst_preamble`` is checked only on a
+``burst_start`` that opens a burst. Events that count between a read of
+OVERFLOWS or ERRORS and the write that clears it are lost, so these two
+counters give no exact running totals.
 
 Orders and conflicts
 ~~~~~~~~~~~~~~~~~~~~
 
-===================================================  ==================================================================
-Requests that meet                                   Outcome
-===================================================  ==================================================================
-A counter event and a write to that counter in       The counter reads 1 afterwards: the write clears it and the event
-one ``clk`` cycle                                    counts.
-A write to CONTROL and a ``burst_start`` block in    The burst takes the old PASSES and PAYLOAD_ADAPT. It takes the
-the input register in the same cycle                 values that CONTROL holds in the cycle its block is in the input
-                                                     register.
-A write to STEP, LEVEL, TAP_INIT, WANDER_EN or       The order is free. These values are used as they stand when each
-NLMS_EN while STATUS.BUSY is 1                       block or load cycle uses them, which software cannot time. Write
-                                                     them while BUSY is 0.
-A read of ESTIMATE, TAPS, WANDER or STATUS while     The order is free: the value of some cycle during the access.
-BUSY is 1
-Two bursts that need the same ring slot              The younger burst overflows (specification, ring occupancy).
-A read and a write of one ring slot in one cycle     Cannot happen: a slot is read from the cycle after its write.
-===================================================  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - Events and a write to that counter in one ``clk`` cycle
+     - The counter reads the number of those events afterwards. The write
+       clears the old value, and every event of that cycle counts.
+   * - Events and a write to OVERFLOWS or ERRORS at 0xFFFF in one ``clk``
+       cycle
+     - The counter reads the number of those events afterwards (1 for
+       OVERFLOWS, 1 or 2 for ERRORS), not 0xFFFF.
+   * - Events that take OVERFLOWS or ERRORS to 0xFFFF or past it
+     - The counter reads 0xFFFF until a write or ``rst_n``.
+   * - Two protocol errors in one ``clk`` cycle
+     - ERRORS counts both. From 0xFFFD or 0xFFFE it reads 0xFFFF afterwards.
+   * - A read of a counter while its events count
+     - The order is free. The read gives the value that the counter held in
+       one ``clk`` cycle during the access.
+   * - A write to CONTROL and a ``burst_start`` block in the input register
+       in the same cycle
+     - The burst takes the old PASSES and PAYLOAD_ADAPT. It takes the values
+       that CONTROL holds in the cycle its block is in the input register.
+   * - A write to STEP, LEVEL, TAP_INIT, WANDER_EN or NLMS_EN while
+       STATUS.BUSY is 1
+     - The order is free. These values are used as they stand when each
+       block or load cycle uses them, which software cannot time. Write them
+       while BUSY is 0.
+   * - A read of ESTIMATE, TAPS, WANDER or STATUS while BUSY is 1
+     - The order is free: the value of some cycle during the access.
+   * - Two bursts that need the same ring slot
+     - The younger burst overflows (specification, ring occupancy).
+   * - A read and a write of one ring slot in one cycle
+     - Cannot happen: a slot is read from the cycle after its write.
 
 Resets
 ------
@@ -149,12 +189,14 @@ Resets
 Event                                  Outcome
 =====================================  ======================================================================
 ``rst_n`` low, ``reg_rst_n`` high      The ``clk`` domain returns to its reset state: registers to their
-                                       reset values, counters to 0, the burst queue and pipeline empty,
-                                       soft outputs low. Blocks at the inputs are ignored during reset, and
-                                       after it until the next ``burst_start``. The ring's contents are
-                                       forgotten. The register port gives no ``reg_ack``. An access waiting
-                                       for its acknowledge is issued again once the ``clk`` domain is ready,
-                                       and then acknowledged, so that an acknowledged write always holds.
+                                       reset values, counters to 0, the burst queue and pipeline empty, soft
+                                       outputs low. Blocks at the inputs are ignored during reset, and after
+                                       it until the next ``burst_start``. A ``burst_end`` among them after
+                                       the reset counts as a protocol error, as between bursts. The ring's
+                                       contents are forgotten. The register port gives no ``reg_ack``. An
+                                       access waiting for its acknowledge is issued again once the ``clk``
+                                       domain is ready, and then acknowledged, so that an acknowledged write
+                                       always holds.
 ``reg_rst_n`` low, ``rst_n`` high      The front end returns to idle: ``reg_ack`` and ``reg_rdata`` are 0
                                        from the third ``reg_clk`` edge after the fall (an acknowledge
                                        already due may rise once before), and no request is taken
