@@ -158,6 +158,7 @@ FORCE:
 -include mk/model.mk
 -include mk/eco.mk
 -include mk/views.mk
+-include mk/release_1_1.mk
 
 # Stream the final layout with the kit's cell layouts
 .PHONY: gds

@@ -1,0 +1,58 @@
+# Upolu-BRX release 1.1
+
+RELEASE_1_1 := build/release_1_1
+RELEASE_1_1_BUILD := build/$(DESIGN)_1_1
+RELEASE_1_1_FOLDERS := rtl model tb tests sim doc
+RELEASE_1_1_SOURCES := design.json $(shell find $(RELEASE_1_1_FOLDERS) -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | LC_ALL=C sort)
+
+# Patches on release 1.0's sources, applied in this order
+# The bench and test case patches join the list after the RTL's, in that
+# order, once they are written.
+RELEASE_1_1_PATCHES := eco/release_1_1_rtl.patch
+
+# Run a release 1.1 step with its log and its time
+define release_run
+	@mkdir -p $(RELEASE_1_1_BUILD)/logs $(RELEASE_1_1_BUILD)/reports
+	@echo "== $(1)"
+	@start=$$(date +%s); $(2) 2>&1 | tee $(RELEASE_1_1_BUILD)/logs/$(1).log; \
+	echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_1_1_BUILD)/logs/times.txt
+endef
+
+.PHONY: release-1-1 synth-1-1
+
+release-1-1: $(RELEASE_1_1)/design.json
+synth-1-1: $(RELEASE_1_1_BUILD)/1_synth.v
+
+# Copy inputs
+# A listed patch that is missing stops the copy here.
+$(RELEASE_1_1_BUILD)/source.stamp: FORCE
+	@for patch in $(RELEASE_1_1_PATCHES); do \
+	    test -f $$patch || { echo "release 1.1: $$patch is missing"; exit 1; }; done
+	$(call stamp,$(RELEASE_1_1_SOURCES) $(RELEASE_1_1_PATCHES) scripts/relocate_design.py,$(RELEASE_1_1_PATCHES))
+
+# Copy release 1.0's sources and patch them
+# The copy is made beside its place and moved there only once it is whole,
+# so a failed patch leaves no copy that make or signoff could take as done.
+# Paths in a design description are read from the project's root, so the
+# copy's description names its files with the copy's folder in front.
+$(RELEASE_1_1)/design.json: $(RELEASE_1_1_BUILD)/source.stamp
+	rm -rf $(RELEASE_1_1) $(RELEASE_1_1).tmp
+	mkdir -p $(RELEASE_1_1).tmp
+	cp --parents $(RELEASE_1_1_SOURCES) $(RELEASE_1_1).tmp/
+	@for patch in $(RELEASE_1_1_PATCHES); do \
+	    echo "release 1.1: applying $$patch"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -d $(RELEASE_1_1).tmp < $$patch; done
+	python3 scripts/relocate_design.py $(RELEASE_1_1).tmp $(RELEASE_1_1) $(RELEASE_1_1_FOLDERS)
+	mv $(RELEASE_1_1).tmp $(RELEASE_1_1)
+
+# Synthesis inputs
+RELEASE_1_1_RTL = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(RELEASE_1_1)/design.json"))["files"] if f.startswith("$(RELEASE_1_1)/rtl/")))')
+
+$(RELEASE_1_1_BUILD)/synth.stamp: $(RELEASE_1_1)/design.json FORCE
+	@test -n "$(RELEASE_1_1_RTL)" || { echo "release 1.1: no RTL in $(RELEASE_1_1)/design.json"; exit 1; }
+	$(call stamp,$(RELEASE_1_1_RTL) flow/synth.tcl,$(RELEASE_1_1_RTL))
+
+# Synthesize the patched RTL with release 1.0's script
+$(RELEASE_1_1_BUILD)/1_synth.v: $(RELEASE_1_1_BUILD)/synth.stamp $(LIB_DIR)/unpacked
+	$(call release_run,1_synth,BUILD_DIR=$(RELEASE_1_1_BUILD) RTL_FILES="$(RELEASE_1_1_RTL)" yosys -c flow/synth.tcl)
+	mv $@.tmp $@
