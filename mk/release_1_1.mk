@@ -6,9 +6,7 @@ RELEASE_1_1_FOLDERS := rtl model tb tests sim doc
 RELEASE_1_1_SOURCES := design.json $(shell find $(RELEASE_1_1_FOLDERS) -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | LC_ALL=C sort)
 
 # Patches on release 1.0's sources, applied in this order
-# The bench and test case patches join the list after the RTL's, in that
-# order, once they are written.
-RELEASE_1_1_PATCHES := eco/release_1_1_rtl.patch
+RELEASE_1_1_PATCHES := eco/release_1_1_rtl.patch eco/release_1_1_bench.patch
 
 # Run a release 1.1 step with its log and its time
 define release_run

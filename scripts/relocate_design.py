@@ -35,6 +35,27 @@ for path in missing:
 if missing:
     sys.exit(1)
 
+# Point the bench's case files into the copy
+# The bench opens its data folders by paths from the project's root, so
+# each quoted folder name in a bench file gets the copy's folder in front.
+bench = design.get("bench") or {}
+rewritten = 0
+for data in bench.get("data") or []:
+    folder = os.path.relpath(data, prefix)
+    for source in bench.get("files") or []:
+        path = os.path.join(copy, os.path.relpath(source, prefix))
+        with open(path) as handle:
+            text = handle.read()
+        count = text.count(f'"{folder}/')
+        if count:
+            with open(path, "w") as handle:
+                handle.write(text.replace(f'"{folder}/', f'"{data}/'))
+            print(f"relocate: {count} references to {folder} in {source} point into the copy")
+            rewritten += count
+    if not rewritten:
+        print(f"relocate: no bench file opens {folder}")
+        sys.exit(1)
+
 # Write the copy's description
 with open(description + ".tmp", "w") as handle:
     json.dump(design, handle, indent=2)
