@@ -488,6 +488,104 @@ after the floorplan. Eight chains run on ``clk`` and one on ``reg_clk``. No
 chain mixes clocks and none ends on a synchronizer's first stage. In shift
 mode both clocks run at 100 MHz. The SRAMs are not scanned.
 
+Mutants that no testbench can kill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws its mutants from the text of each expression, so every run of
+the default draw meets the same ones. Five of them survive the testbench:
+mutants 6, 12, 16 and 22 of the draw over all modules, and mutant 95 of the
+draw in control logic. None of them changes any output, in any cycle after
+the first reset, for any input that the interface allows, so no test can
+kill them and none was added. Sign-off counts them as survivors because its
+equivalence proof does not finish within its time limit, not because a
+test is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why no output shows it
+   * - 6
+     - The lower bound of the settings decode drops from CONTROL (0x0001)
+       to 0x0000, so a write to ID also opens the settings clock gate.
+     - The gate passes the edge at the end of the cycle after the
+       access. The access address does not change until the next access
+       starts, and none can start before the acknowledge level has fallen
+       again. No field of CONTROL, STEP, LEVEL or TAP_INIT is written at
+       address 0x0000, so every settings register keeps its value at that
+       edge.
+   * - 12
+     - The step register of the gain divider loses its synchronous reset.
+     - During a ``clk`` reset the one-hot step shifts out instead of
+       clearing. A reset of the minimum four cycles can leave the last
+       step set in the first cycle after reset, when a divide starts at
+       the first edge of the reset. The training gate is closed in that
+       cycle, because its registered enable was cleared by the reset, so
+       the gain estimate keeps its reset value, and the step then clears. An
+       estimate also reaches the datapath only in a load cycle, and every
+       load cycle follows the pass-1 estimate of its own burst, which
+       writes both ``dc`` and ``g`` again.
+   * - 16
+     - The gain copy of the east third (lanes 16 to 23 and the look-ahead
+       lane) follows the estimator at every training clock edge instead
+       of only in the load cycle.
+     - The copy differs from the design's only while a new estimate waits
+       for its load. After the last pass-1 read in cycle ``r`` the
+       estimate changes in ``r + 15`` and is loaded at the end of
+       ``r + 16``. The last pass-1 block leaves G2 in ``r + 4``, and the
+       next block reaches G2 after the load, so no block sees the
+       difference. When an overflow cuts the head between its estimate and
+       its load, the blocks that see the early copy until the next burst's
+       load are pass-1 blocks, which deliver no soft value and adapt
+       nothing. The payload of an earlier burst has always left the gain
+       stage by then, since only the head is read. ESTIMATE reads the
+       middle third's copy.
+   * - 22
+     - ``view_end``, the end slot of the head's descriptor, resets to
+       slot 1 instead of slot 0.
+     - ``view_end`` is read only for a head that is closed and in its
+       payload, to find the last payload read. After reset the queue is
+       empty, so the first burst taken is the head, and it stays the
+       youngest burst while it is open, because a ``burst_start`` in an
+       open burst is ignored. Its ``burst_end`` block loads ``view_end``
+       with the write pointer in the cycle in which it closes. An overflow
+       cut instead removes it from the queue, which is then empty again.
+       Every later head gets ``view_end`` from the descriptor queue when
+       the head moves on. The reset value is therefore always overwritten
+       before it is read.
+   * - 95
+     - The training gate's registered enable is stuck at 1, so the
+       estimator, the wander integrator and the NLMS engine are clocked in
+       every cycle.
+     - The gate only saves power. Every training register either has its
+       own enable (a valid block, an update, a load or a reset) or is a
+       pipeline stage whose value the next stage takes at the following
+       edge. For every block in flight the
+       gate opens one cycle ahead of each of these edges, and for the load
+       cycle and the cycle after it, so the design sees every edge that
+       matters. The broadcast registers of the wander value and the taps
+       take the new value one edge after every change in both designs.
+
+Sign-off decides mutant 22 in some runs and not in others, so do not read
+its verdict as a proof. Its model checks run under a CPU-time limit of
+17 seconds each and need 12 to 17 seconds when they finish. In route run 5
+the closed database's sign-off proved it equivalent and the recovered
+database's sign-off ran out of time and counted it as a survivor. In the
+release runs of release 1.0 the recovered database's sign-off set it aside
+under its rule for RAM pins. The proof is counted here as undecided, and
+the reason in the table is what shows that no test can kill the mutant.
+The proofs of the other four did not finish in any of these runs.
+
+Each of the five was also simulated beside the unchanged design, on the
+same random traffic with overflows, protocol errors, register accesses and
+resets of both domains, for 4.5 to 6 million cycles over three or four
+seeds. No output differed. A mutant that holds the divider's reset active
+was caught by the same comparison at cycle 159. That comparison was a
+one-off run and is not kept as a test.
+
+
 Threshold voltage mix
 ---------------------
 
