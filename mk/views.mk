@@ -10,7 +10,7 @@ VIEWS_GDS ?= $(dir $(VIEWS_ODB))6_final.gds
 
 VIEWS := build/views
 VIEWS_WORK := $(VIEWS)/work
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef .func.sdc .shift.sdc _ss.lib _ff.lib)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef .func.sdc .shift.sdc _ss_late.lib _ss_early.lib _ff_late.lib _ff_early.lib)
 VIEWS_ENV := VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF)
 
 # Run a view step with its log and its time
@@ -35,7 +35,7 @@ $(VIEWS_WORK)/layout.stamp: FORCE
 $(VIEWS_WORK)/sdc.stamp: FORCE
 	$(call stamp,flow/views_sdc.tcl flow/libraries.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc)
 $(VIEWS_WORK)/model.stamp: FORCE
-	$(call stamp,flow/views_model.tcl flow/views_corner.tcl constraints/$(DESIGN).func.sdc)
+	$(call stamp,flow/views_model.tcl flow/views_liberty.py flow/views_corner.tcl constraints/$(DESIGN).func.sdc)
 $(VIEWS_WORK)/check.stamp: FORCE
 	$(call stamp,scripts/check_views.tcl flow/views_corner.tcl scripts/check_views_gds.py scripts/route_abstract.tcl)
 
@@ -57,9 +57,14 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(VIEWS_WORK)/source.stamp $(VIEW
 $(VIEWS)/$(DESIGN).%.sdc: $(VIEWS_WORK)/source.stamp $(VIEWS_WORK)/sdc.stamp
 	$(call views_run,sdc_$*,$(VIEWS_ENV) VIEWS_MODE=$* $(OPENROAD) flow/views_sdc.tcl)
 
-# Write each corner's model in a session of its own
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_WORK)/source.stamp $(VIEWS_WORK)/model.stamp
+# Write each corner's models in a session of its own
+# The session writes OpenSTA's model and times the ports again with the
+# block's on-chip variation. The Python step then puts those figures into a
+# late library, read for setup, and an early one, read for hold.
+$(VIEWS)/$(DESIGN)_%_late.lib $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEWS_WORK)/source.stamp $(VIEWS_WORK)/model.stamp
 	$(call views_run,model_$*,$(VIEWS_ENV) VIEWS_CORNER=$* $(OPENROAD) flow/views_model.tcl)
+	$(call views_run,liberty_$*,python3 -u flow/views_liberty.py $(VIEWS_WORK)/$(DESIGN)_$*.written.lib \
+	    $(VIEWS_WORK)/$(DESIGN)_$*.ports.tsv $(VIEWS)/$(DESIGN)_$*_late.lib $(VIEWS)/$(DESIGN)_$*_early.lib)
 
 # Read every view back in the tool that uses it
 $(VIEWS_WORK)/checked: $(VIEW_FILES) $(VIEWS_WORK)/check.stamp

@@ -141,8 +141,7 @@ if {$master eq "NULL"} {
 }
 
 # Read the timing models
-foreach model_corner {ss ff} {
-    set library upolu_brx_$model_corner
+foreach library {upolu_brx_ss_late upolu_brx_ss_early upolu_brx_ff_late upolu_brx_ff_early} {
     read_liberty $views/$library.lib
     set cell [get_lib_cells $library/upolu_brx]
     set names {}

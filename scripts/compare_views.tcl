@@ -23,10 +23,16 @@ if {$role eq "block"} {
     read_sdc constraints/upolu_brx.$mode.sdc
 } else {
     read_lef $views/upolu_brx.lef
-    read_liberty $views/upolu_brx_$corner.lib
+    read_liberty -max $views/upolu_brx_${corner}_late.lib
+    read_liberty -min $views/upolu_brx_${corner}_early.lib
     read_verilog $::env(COMPARE_WRAPPER)
     link_design compare_wrapper
     read_sdc $::env(COMPARE_SDC)
+
+    # Keep the chip's derates off the model
+    # Its arcs hold the block's own on-chip variation already.
+    set_timing_derate -early -cell_delay 1.0 [get_cells u_block]
+    set_timing_derate -late -cell_delay 1.0 [get_cells u_block]
 }
 
 # Report each port's worst path both ways
