@@ -77,5 +77,8 @@ $(VIEWS_WORK)/checked: $(VIEW_FILES) $(VIEWS_WORK)/check.stamp
 	@echo "Views: all views in $(VIEWS) read back"
 
 # Compare the models' port timing with the block's
+# COMPARE_PORTS=all compares every timed port in functional mode, not only
+# the listed ones, and takes about half an hour.
+COMPARE_PORTS ?= listed
 views-compare: $(VIEWS_WORK)/checked
-	python3 -u scripts/compare_views.py $(VIEWS) $(VIEWS_WORK)/compare
+	COMPARE_PORTS=$(COMPARE_PORTS) python3 -u scripts/compare_views.py $(VIEWS) $(VIEWS_WORK)/compare

@@ -45,6 +45,23 @@ with open(f"{views}/upolu_brx.v") as file:
             break
 names = [re.split(r"\s+", declaration.rstrip(";"))[-1] for declaration in declarations]
 
+# Compare every timed port in functional mode if asked
+# The resets are left out, because the block bounds them with a maximum
+# delay that ignores the clock latency, which a port delay cannot copy.
+if os.environ.get("COMPARE_PORTS", "listed") == "all":
+    timed = []
+    pin = None
+    with open(f"{views}/upolu_brx_ss_late.lib") as file:
+        for line in file:
+            if match := re.match(r'\s*pin\("([^"]+)"\)', line):
+                pin = match.group(1)
+            elif re.match(r"\s*timing_type : (setup_rising|rising_edge);", line) and pin not in timed:
+                timed.append(pin)
+    cases["func"] = [port for port in timed if port not in ("rst_n", "reg_rst_n")]
+elif os.environ.get("COMPARE_PORTS", "listed") != "listed":
+    sys.exit(f"Compare: FAIL COMPARE_PORTS is {os.environ['COMPARE_PORTS']}, not listed or all")
+say(f"comparing {len(cases['func'])} ports in functional mode and {len(cases['shift'])} in shift mode")
+
 # Write the wrapper around the model
 wrapper = f"{work}/compare_wrapper.v"
 with open(wrapper, "w") as file:
@@ -127,11 +144,11 @@ for mode, ports in cases.items():
                     continue
                 if directions[port] == "input":
                     delay = path["input_delay"] - path["edges"][0]
-                    lines.append(f"set_input_delay {delay:.3f} -clock {path['clocks'][0]} -{path_delay} -add_delay "
+                    lines.append(f"set_input_delay {delay:.5f} -clock {path['clocks'][0]} -{path_delay} -add_delay "
                                  f"[get_ports {{{port}}}]")
                 else:
                     delay = path["edges"][-1] + path["uncertainty"] - path["required"]
-                    lines.append(f"set_output_delay {delay:.3f} -clock {path['clocks'][-1]} -{path_delay} -add_delay "
+                    lines.append(f"set_output_delay {delay:.5f} -clock {path['clocks'][-1]} -{path_delay} -add_delay "
                                  f"[get_ports {{{port}}}]")
         model_sdc = f"{work}/model_{mode}_{corner}.sdc"
         with open(model_sdc, "w") as file:
@@ -146,30 +163,69 @@ for mode, ports in cases.items():
 # Print the table
 labels = {("input", "max"): "setup", ("input", "min"): "hold",
           ("output", "max"): "clock to output, late", ("output", "min"): "clock to output, early"}
+# Count a model as optimistic beyond 0.001 ps
+# OpenSTA keeps times in single precision, about 0.0001 ps at these values,
+# so an exact model can differ from the block by that much either way.
+tolerance = 0.001
 rows = []
+differences = {}
+optimistic = []
 for mode, ports in cases.items():
     for port in ports:
         for path_delay in ("max", "min"):
-            row = [f"``{port}``", mode, labels[(directions[port], path_delay)]]
+            label = labels[(directions[port], path_delay)]
+            row = [f"``{port}``", mode, label]
             for corner in corners:
                 block, model = results.get((mode, corner, port, path_delay), (None, None))
                 if block is None or model is None:
                     row += ["none", "none", ""]
                     failures.append(f"{port} {path_delay} {mode} {corner}")
-                else:
-                    row += [f"{block['slack']:+.1f}", f"{model['slack']:+.1f}",
-                            f"{model['slack'] - block['slack']:+.1f}"]
+                    continue
+                difference = model["slack"] - block["slack"]
+                row += [f"{block['slack']:+.1f}", f"{model['slack']:+.1f}", f"{difference:+.1f}"]
+                differences.setdefault((label, corner), []).append(difference)
+                if difference > tolerance:
+                    optimistic.append(f"{label} at {port} in {mode} mode at {corner.upper()}, {difference:+.3f} ps")
             rows.append(row)
-header = ["Port", "Mode", "Check", "SS block", "SS model", "SS diff", "FF block", "FF model", "FF diff"]
-widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
-rule = "  ".join("=" * width for width in widths)
-print(rule)
-print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
-print(rule)
-for row in rows:
-    print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-print(rule)
+
+
+def print_table(header, rows):
+    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    print(rule)
+
+
+if len(rows) <= 100:
+    print_table(["Port", "Mode", "Check", "SS block", "SS model", "SS diff", "FF block", "FF model", "FF diff"], rows)
+else:
+    with open(f"{work}/ports.txt", "w") as file:
+        sys.stdout = file
+        print_table(["Port", "Mode", "Check", "SS block", "SS model", "SS diff", "FF block", "FF model", "FF diff"], rows)
+        sys.stdout = sys.__stdout__
+    say(f"{len(rows)} rows of port checks are in {work}/ports.txt")
+
+# Summarize each check
+# A positive difference is a check that the model passes with more slack
+# than the block has, which a chip timed with the model could get wrong.
+summary = []
+for label in labels.values():
+    row = [label]
+    for corner in corners:
+        values = differences.get((label, corner), [])
+        row.append(f"{min(values):+.3f} to {max(values):+.3f}" if values else "none")
+    summary.append(row)
+print_table(["Check"] + [corner.upper() for corner in corners], summary)
 if failures:
     say(f"FAIL {len(failures)} comparisons could not be made")
     sys.exit(1)
-say("all ports compared, slacks in ps, difference is model less block")
+for text in optimistic:
+    say(f"optimistic: {text}")
+if optimistic:
+    say(f"FAIL the models are optimistic in {len(optimistic)} of {sum(map(len, differences.values()))} checks")
+    sys.exit(1)
+say(f"all {sum(map(len, differences.values()))} checks compared, none optimistic; slacks in ps, difference is model less block")

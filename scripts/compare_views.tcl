@@ -44,9 +44,9 @@ foreach {port direction} $::env(COMPARE_PORTS) {
         puts $file "== $port $path_delay"
         close $file
         if {$direction eq "input"} {
-            report_checks -from [get_ports $port] -path_delay $path_delay -format full -digits 3 >> $reports
+            report_checks -from [get_ports $port] -path_delay $path_delay -format full -digits 5 >> $reports
         } else {
-            report_checks -to [get_ports $port] -path_delay $path_delay -format full -digits 3 >> $reports
+            report_checks -to [get_ports $port] -path_delay $path_delay -format full -digits 5 >> $reports
         }
     }
 }
