@@ -77,8 +77,9 @@ $(VIEWS_WORK)/checked: $(VIEW_FILES) $(VIEWS_WORK)/check.stamp
 	@echo "Views: all views in $(VIEWS) read back"
 
 # Compare the models' port timing with the block's
-# COMPARE_PORTS=all compares every timed port in functional mode, not only
-# the listed ones, and takes about half an hour.
-COMPARE_PORTS ?= listed
+# Every timed port is compared in functional mode, and the scan ports of the
+# ungated chains in shift mode. COMPARE_PORTS=listed compares 17 ports in
+# functional mode instead and prints their table.
+COMPARE_PORTS ?= all
 views-compare: $(VIEWS_WORK)/checked
 	COMPARE_PORTS=$(COMPARE_PORTS) python3 -u scripts/compare_views.py $(VIEWS) $(VIEWS_WORK)/compare

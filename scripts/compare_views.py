@@ -45,10 +45,10 @@ with open(f"{views}/upolu_brx.v") as file:
             break
 names = [re.split(r"\s+", declaration.rstrip(";"))[-1] for declaration in declarations]
 
-# Compare every timed port in functional mode if asked
+# Compare every timed port in functional mode unless told otherwise
 # The resets are left out, because the block bounds them with a maximum
 # delay that ignores the clock latency, which a port delay cannot copy.
-if os.environ.get("COMPARE_PORTS", "listed") == "all":
+if os.environ.get("COMPARE_PORTS", "all") == "all":
     timed = []
     pin = None
     with open(f"{views}/upolu_brx_ss_late.lib") as file:
@@ -58,7 +58,7 @@ if os.environ.get("COMPARE_PORTS", "listed") == "all":
             elif re.match(r"\s*timing_type : (setup_rising|rising_edge);", line) and pin not in timed:
                 timed.append(pin)
     cases["func"] = [port for port in timed if port not in ("rst_n", "reg_rst_n")]
-elif os.environ.get("COMPARE_PORTS", "listed") != "listed":
+elif os.environ["COMPARE_PORTS"] != "listed":
     sys.exit(f"Compare: FAIL COMPARE_PORTS is {os.environ['COMPARE_PORTS']}, not listed or all")
 say(f"comparing {len(cases['func'])} ports in functional mode and {len(cases['shift'])} in shift mode")
 
@@ -164,8 +164,8 @@ for mode, ports in cases.items():
 labels = {("input", "max"): "setup", ("input", "min"): "hold",
           ("output", "max"): "clock to output, late", ("output", "min"): "clock to output, early"}
 # Count a model as optimistic beyond 0.001 ps
-# OpenSTA keeps times in single precision, about 0.0001 ps at these values,
-# so an exact model can differ from the block by that much either way.
+# OpenSTA keeps times in single precision, whose step is about 0.0004 ps at
+# 4 ns, so an exact model can differ from the block by a step or two.
 tolerance = 0.001
 rows = []
 differences = {}
