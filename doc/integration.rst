@@ -226,8 +226,10 @@ View                           Use
 ``upolu_brx.lef``              Place and route the chip with it. It gives the outline, the
                                signal pins on M5, VDD and VSS on M9, and full
                                obstructions on M1 to M9.
-``upolu_brx_ss.lib``,          Time the chip with the block as one cell, at the slow
-``upolu_brx_ff.lib``           (0.63 V, 100 C) and fast (0.77 V, 0 C) corners.
+``upolu_brx_ss_late.lib``,     Time the chip with the block as one cell, at the slow
+``upolu_brx_ss_early.lib``,    (0.63 V, 100 C) and fast (0.77 V, 0 C) corners. Read
+``upolu_brx_ff_late.lib``,     each corner's late library with ``read_liberty -max``
+``upolu_brx_ff_early.lib``     and its early one with ``-min``.
 ``upolu_brx.v``                Use it for flat timing, LVS and simulation. It has no fill,
                                tap or decap cells and no supply ports.
 ``upolu_brx.spef``             Read it with the netlist at both corners for flat timing.
@@ -241,30 +243,64 @@ constraints as read on the final database. Their port budgets therefore
 name the clock pin of the register nearest the mean clock arrival, and they
 read without the sign-off's SDC helpers.
 
-Each Liberty model was written in a session with one corner loaded, from the
-functional constraints without their port drivers. It holds a setup check
-at every input that reaches a register, a hold check at each of them but the
-two resets, a clock-to-output arc at every output and the clock insertion
-at ``clk`` and ``reg_clk``. The scan
-ports are timed in it as well. The model is meant for implementation and
-planning. Compared with the block's own timing under the same constraints
-in views run 2 (route run 5's recovered database), it is optimistic in two
-ways:
+The Liberty models give the block's own timing at its pins, with its 5%
+on-chip variation in. Each corner has a late and an early library, because
+OpenSTA keeps one arc between two pins. Both hold a setup check at every
+input that reaches a register, a hold check at each of them but the two
+resets, and the clock insertion at ``clk`` and ``reg_clk``. Each check is
+the worst of the block's own, with the data late and the capturing clock
+early for setup, and the other way round for hold. The late library holds
+every output's latest clock-to-output, for setup at your registers, and the
+early library its earliest, for hold there. The scan ports are timed as
+well. Read each corner's pair, and keep your cell derates off the block,
+since its arcs hold its variation already::
 
-- It is written without the block's 5% on-chip variation, so input setup
-  comes out up to 22 ps better at SS and 13 ps at FF, and input hold up to
-  26 ps at SS and 11 ps at FF.
-- It has one clock-to-output delay per edge, the late one, which also
-  serves hold. Hold at your registers after the block's outputs comes out
-  up to 26 ps better at SS and 14 ps at FF.
+    read_liberty -corner ss -max upolu_brx_ss_late.lib
+    read_liberty -corner ss -min upolu_brx_ss_early.lib
+    set_timing_derate -early -cell_delay 1.0 [get_cells u_brx*]
+    set_timing_derate -late -cell_delay 1.0 [get_cells u_brx*]
 
-Its late clock-to-output is 3 to 9 ps pessimistic.
+A derate left on the block only moves its clock-to-output by up to 5% to
+the safe side.
 
-Keep that margin on paths into and out of the block, or time them flat with
-``upolu_brx.v`` and ``upolu_brx.spef`` for every instance, which is how you
-should sign the chip off. The SRAM has only a typical timing view, which the
-block's timing widens by 10% at both corners. No port path passes through
-an SRAM, so the model's port arcs do not rest on that view.
+Every arc counts from the pins. Your tool adds the delay of your drivers
+into the pins' capacitance, as it does for any cell. The models take the
+BUFx4 of the block's constraints out of the block's timing in the same way,
+so that with such a driver you get the block's own figures. Each
+clock-to-output table holds the block's own load on its output, which is
+why the output pins have no capacitance, and its loads include the 4 fF of
+the constraints. ``make views`` writes OpenSTA's model of each corner and
+times the ports again in the same session with the derates and drivers in
+place (``flow/views_model.tcl``), and ``flow/views_liberty.py`` puts those
+figures into the two libraries.
+
+Compared with the block's own timing under the same constraints in views
+run 3 (route run 5's recovered database), no check of the models is
+optimistic. Over the 394 timed ports in functional mode and the scan ports
+of chains 2 and 8 in shift mode, 796 checks at each corner, the model's
+slack less the block's lies within these bounds, in ps (a positive figure
+would be optimistic):
+
+======================  ==================  ==================
+Check                   SS                  FF
+======================  ==================  ==================
+input setup             -0.000 to +0.001    -0.000 to +0.001
+input hold              -0.000 to +0.000    -0.000 to +0.000
+clock to output, late   -0.000 to +0.000    -0.000 to +0.000
+clock to output, early  +0.000 to +0.000    -0.000 to +0.000
+======================  ==================  ==================
+
+The largest difference, +0.0007 ps, is the rounding of OpenSTA's times. The
+comparison puts 4 fF on every output and a BUFx4 in front of every input,
+as the constraints do. At other loads the tables interpolate between their
+points, and other drivers give other figures, neither of which was
+compared. The resets were not compared either, since the block bounds them
+with a maximum delay that ignores the clock latency. The models are meant
+for implementation and planning. Sign the chip off flat with
+``upolu_brx.v`` and ``upolu_brx.spef`` for every instance. The SRAM has
+only a typical timing view, which the block's timing widens by 10% at both
+corners. No port path passes through an SRAM, so the models' port arcs do
+not rest on that view.
 
 The kit ships no layout for ``fakeregfile_128x64``. The GDS therefore holds
 the six SRAM instances as empty cells of that name, and you merge the

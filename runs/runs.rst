@@ -39,9 +39,10 @@ leakage ECO 2      route run 4     70.51%       0.19%        +1.9        +6.5
 leakage ECO 3      route run 5     81.26%       0.25%        +10.5       +4.3
 =================  ==============  ===========  ===========  ==========  ==========
 
-The RTL comparison runs are in ``rtl-1.rst``, the clock tree diagnosis in
-``cts-balance.rst`` and the hand-off views of route run 2 in
-``views-1.rst``.
+The RTL comparison runs are in ``rtl-1.rst`` and the clock tree diagnosis
+in ``cts-balance.rst``. The hand-off views of route run 2 are in
+``views-1.rst``, and those of route run 5 in ``views-2.rst`` and, with early
+and late models, ``views-3.rst``.
 
 Beside the runs, these records hold checks of the project's own scripts:
 ``gds-checks.rst``, ``scan-flush.rst``, ``targets-checks.rst`` and
