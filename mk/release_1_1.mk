@@ -54,3 +54,55 @@ $(RELEASE_1_1_BUILD)/synth.stamp: $(RELEASE_1_1)/design.json FORCE
 $(RELEASE_1_1_BUILD)/1_synth.v: $(RELEASE_1_1_BUILD)/synth.stamp $(LIB_DIR)/unpacked
 	$(call release_run,1_synth,BUILD_DIR=$(RELEASE_1_1_BUILD) RTL_FILES="$(RELEASE_1_1_RTL)" yosys -c flow/synth.tcl)
 	mv $@.tmp $@
+
+# Counter ECO on the recovered database
+# The release 1.1 database is the leakage recovery's with the saturation
+# added by hand-mapped cells in the fill beside the counters, and only the
+# changed nets routed around the others' wires.
+RELEASE_1_1_ECO_ENV := START_ODB=$(ECO_BUILD)/6_final.odb START_SPEF=$(ECO_BUILD)/6_final.spef \
+    ECO_DIR=$(RELEASE_1_1_BUILD)
+
+.PHONY: eco-1-1 eco-1-1-targets
+
+eco-1-1: $(RELEASE_1_1_BUILD)/6_final.gds
+
+$(RELEASE_1_1_BUILD)/eco.stamp: FORCE
+	$(call stamp,eco/counters_patch.tcl eco/counters_route.py flow/libraries.tcl constraints/upolu_brx.func.sdc)
+$(RELEASE_1_1_BUILD)/check.stamp: FORCE
+	$(call stamp,eco/counters_extract.tcl eco/counters_timing.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
+
+# Add and place the cells
+$(RELEASE_1_1_BUILD)/8_1_patch.odb: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.spef $(RELEASE_1_1_BUILD)/eco.stamp
+	$(call release_run,8_1_patch,$(RELEASE_1_1_ECO_ENV) $(OPENROAD) eco/counters_patch.tcl)
+
+# Route the changed nets in a scratch database, then copy their wires
+# The start's DEF, written for its GDS, is what every other net is held to.
+$(RELEASE_1_1_BUILD)/8_3_splice.odb: $(RELEASE_1_1_BUILD)/8_1_patch.odb
+	$(call release_run,8_2_route,$(RELEASE_1_1_ECO_ENV) $(PYROAD) eco/counters_route.py route)
+	$(call release_run,8_3_splice,$(RELEASE_1_1_ECO_ENV) $(PYROAD) eco/counters_route.py splice)
+	$(call release_run,8_4_compare,$(RELEASE_1_1_ECO_ENV) $(PYROAD) eco/counters_route.py compare $(ECO_BUILD)/6_final.def)
+
+# Extract in a session of its own
+$(RELEASE_1_1_BUILD)/6_final.spef: $(RELEASE_1_1_BUILD)/8_3_splice.odb $(RELEASE_1_1_BUILD)/check.stamp
+	$(call release_run,8_5_extract,ECO_DIR=$(RELEASE_1_1_BUILD) $(OPENROAD) eco/counters_extract.tcl)
+
+# Mend setup by Vt, time the result and write the netlist
+# A Vt swap keeps every wire, so the extraction stands for the result.
+$(RELEASE_1_1_BUILD)/6_final.odb: $(RELEASE_1_1_BUILD)/6_final.spef
+	$(call release_run,8_6_timing,ECO_DIR=$(RELEASE_1_1_BUILD) $(OPENROAD) eco/counters_timing.tcl)
+	mv $(RELEASE_1_1_BUILD)/8_6_mended.odb $@
+
+# Stream the layout
+$(RELEASE_1_1_BUILD)/gds.stamp: FORCE
+	$(call stamp,flow/gds.tcl flow/gds.py)
+
+$(RELEASE_1_1_BUILD)/6_final.gds: $(RELEASE_1_1_BUILD)/6_final.odb $(RELEASE_1_1_BUILD)/gds.stamp
+	$(call release_run,8_7_def,ODB_FILE=$< DEF_FILE=$(RELEASE_1_1_BUILD)/6_final.def $(OPENROAD) flow/gds.tcl)
+	$(call release_run,8_8_gds,$(KLAYOUT_PYTHON) flow/gds.py $(RELEASE_1_1_BUILD)/6_final.def $@.tmp)
+	mv $@.tmp $@
+
+# Hold the release 1.1 database to the targets, the RVT floor included
+eco-1-1-targets: $(RELEASE_1_1_BUILD)/6_final.odb
+	$(call release_run,targets,ODB=$(RELEASE_1_1_BUILD)/6_final.odb FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb \
+	    REPORT_DIR=$(RELEASE_1_1_BUILD)/reports SPEF_SS=$(RELEASE_1_1_BUILD)/6_final.spef \
+	    SPEF_FF=$(RELEASE_1_1_BUILD)/6_final.spef RECOVERED=1 $(OPENROAD) scripts/report_targets.tcl)

@@ -1,0 +1,323 @@
+# Upolu-BRX release 1.1 counter ECO: routing of the changed nets
+
+import os
+import subprocess
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+step = sys.argv[1]
+out = os.environ["ECO_DIR"]
+threads = os.environ["THREADS"]
+platform = os.environ["PLATFORM_DIR"]
+
+
+def changed_names(routed=False):
+    with open(f"{out}/{'8_2_rerouted' if routed else 'changed_nets'}.txt") as names:
+        return [name for name in names.read().split() if name]
+
+
+
+def released_names():
+    if not os.path.exists(f"{out}/8_2_released.txt"):
+        return set()
+    with open(f"{out}/8_2_released.txt") as names:
+        return set(names.read().split())
+
+
+def def_routes(path, names=None):
+    """Each net's routing statements in a DEF's NETS section, as token lists."""
+    routes = {}
+    with open(path) as text:
+        lines = iter(text)
+        for line in lines:
+            if line.startswith("NETS "):
+                break
+        entry = []
+        for line in lines:
+            if line.startswith("END NETS"):
+                break
+            entry.extend(line.split())
+            if not entry or entry[-1] != ";":
+                continue
+            name = entry[1]
+            if names is None or name in names:
+                statements = []
+                tokens = entry[2:-1]
+                index = 0
+                while index < len(tokens):
+                    if tokens[index] == "+" and tokens[index + 1] == "ROUTED" or tokens[index] == "NEW":
+                        index += 2 if tokens[index] == "+" else 1
+                        statement = []
+                        while index < len(tokens) and tokens[index] not in ("NEW", "+"):
+                            statement.append(tokens[index])
+                            index += 1
+                        statements.append(statement)
+                    else:
+                        index += 1
+                routes[name] = statements
+            entry = []
+    return routes
+
+
+def patches(statements):
+    """The RECT patches of a net's routing statements, as absolute rects."""
+    found = []
+    for statement in statements:
+        layer = statement[0]
+        point = None
+        index = 1
+        while index < len(statement):
+            if statement[index] == "(":
+                point = (int(statement[index + 1]) if statement[index + 1] != "*" else point[0],
+                         int(statement[index + 2]) if statement[index + 2] != "*" else point[1])
+                index = statement.index(")", index) + 1
+            elif statement[index] == "RECT":
+                x1, y1, x2, y2 = (int(value) for value in statement[index + 2:index + 6])
+                found.append((layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+                index += 7
+            else:
+                index += 1
+    return found
+
+
+def segments_and_vias(wire):
+    """The segments and vias of a wire; the path iterator leaves out RECT patches."""
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        path_shape = odb.dbWirePathShape()
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                found.append(("via", via.getName(), x, y))
+            else:
+                found.append(("rect", shape.getTechLayer().getName(),
+                              shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return found
+
+
+def encode(net, statements, block, tech_db):
+    """Write a net's wire from DEF routing statements, as the DEF reader does."""
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    for statement in statements:
+        encoder.newPath(tech_db.findLayer(statement[0]), "ROUTED")
+        point = None
+        index = 1
+        while index < len(statement):
+            token = statement[index]
+            if token == "(":
+                end = statement.index(")", index)
+                values = statement[index + 1:end]
+                point = (int(values[0]) if values[0] != "*" else point[0],
+                         int(values[1]) if values[1] != "*" else point[1])
+                if len(values) == 3:
+                    encoder.addPoint(point[0], point[1], int(values[2]))
+                else:
+                    encoder.addPoint(point[0], point[1])
+                index = end + 1
+            elif token == "RECT":
+                encoder.addRect(*(int(value) for value in statement[index + 2:index + 6]))
+                index += 7
+            elif tech_db.findVia(token) is not None:
+                encoder.addTechVia(tech_db.findVia(token))
+                index += 1
+            elif block.findVia(token) is not None:
+                encoder.addVia(block.findVia(token))
+                index += 1
+            else:
+                sys.exit(f"ECO: FAIL {net.getName()}: routing token {token} is not handled")
+    encoder.end()
+    return wire
+
+
+def read_layout(def_path):
+    tech = Tech()
+    tech.readLef(f"{platform}/lef/asap7_tech_1x_201209.lef")
+    for vt in ("L", "R", "SL"):
+        tech.readLef(f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef")
+    tech.readLef(f"{platform}/lef/fakeregfile_128x64.lef")
+    design = Design(tech)
+    design.readDef(def_path)
+    return tech, design
+
+
+def route_attempt(iterations):
+    """Route the changed nets once, with every other net's wires held as special wires."""
+    tech, design = read_layout(f"{out}/8_1_patch.def")
+    block = design.getBlock()
+    tech_db = tech.getDB().getTech()
+    design.evalTclString(f"set_thread_count {threads}")
+
+    # Hold every other net as special wires
+    # The router takes special wires as fixed shapes and routes only the
+    # nets without a wire. The scratch database comes from the DEF, and is
+    # never written. The router's patches come from the DEF's text, since
+    # the path iterator leaves them out. Nets that an earlier attempt
+    # released are routed with the changed nets.
+    changed = set(changed_names()) | released_names()
+    patch_shapes = {name: patches(statements)
+                    for name, statements in def_routes(f"{out}/8_1_patch.def").items()}
+    held = 0
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        wire = net.getWire()
+        if net.getName() in changed:
+            if wire is not None:
+                odb.dbWire_destroy(wire)
+            continue
+        if wire is None:
+            continue
+        special = odb.dbSWire_create(net, "ROUTED")
+        for kind, name, *place in segments_and_vias(wire):
+            if kind == "via":
+                via = tech_db.findVia(name) or block.findVia(name)
+                odb.dbSBox_create(special, via, place[0], place[1], "NONE")
+            else:
+                odb.dbSBox_create(special, tech_db.findLayer(name), *place, "NONE")
+        for layer, *box in patch_shapes.get(net.getName(), []):
+            odb.dbSBox_create(special, tech_db.findLayer(layer), *box, "NONE")
+        odb.dbWire_destroy(wire)
+        net.setSpecial()
+        held += 1
+    print(f"ECO: {held} nets held as special wires, {len(changed)} nets to route", flush=True)
+
+    # Route them
+    design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
+    design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
+    design.evalTclString(f"global_route -congestion_report_file {out}/reports/8_2_congestion.rpt")
+    design.evalTclString(f"detailed_route -droute_end_iter {iterations}"
+                         f" -output_drc {out}/reports/8_2_route_drc.rpt -verbose 1")
+    markers = int(design.evalTclString("drt::detailed_route_num_drvs"))
+    print(f"ECO: {markers} markers after {iterations} passes", flush=True)
+    if markers:
+        blocking = set()
+        with open(f"{out}/reports/8_2_route_drc.rpt") as report:
+            for line in report:
+                if line.strip().startswith("srcs:"):
+                    names = {token[4:] for token in line.split() if token.startswith("net:")}
+                    blocking |= {name for name in names
+                                 if name not in changed
+                                 and block.findNet(name).getSigType() not in ("POWER", "GROUND")}
+        with open(f"{out}/8_2_released.txt", "a") as names:
+            for name in sorted(blocking):
+                print(f"ECO: {name} blocks the route and is released", flush=True)
+                names.write(name + "\n")
+        sys.exit(3 if blocking else 4)
+    for name in changed:
+        if block.findNet(name).getWire() is None:
+            sys.exit(f"ECO: FAIL {name} has no wire after the route")
+    with open(f"{out}/8_2_rerouted.txt", "w") as names:
+        names.write("\n".join(sorted(changed)) + "\n")
+    design.evalTclString(f"write_def {out}/8_2_routed.def")
+    print(f"ECO: {len(changed)} nets routed, 8_2_routed.def written", flush=True)
+
+
+def route():
+    """Route until no marker is left, releasing the held nets that block.
+
+    A held net's wire can lie over a new cell's pin or fill a track that a
+    changed net needs, and the router, which cannot move a special wire,
+    then leaves a short. Each held net that a marker names is released and
+    routed again with the changed nets in the next attempt, and listed. An
+    attempt stops after a set number of passes, since the router does not
+    clear a marker against a fixed wire however long it runs; one that
+    leaves markers between routed nets only is followed by a longer one.
+    Each attempt runs in a session of its own, since a second route in one
+    session did not see the nets that the first left.
+    """
+    iterations = int(os.environ.get("ECO_ROUTE_ITERATIONS", "5"))
+    released = f"{out}/8_2_released.txt"
+    if os.path.exists(released):
+        os.remove(released)
+    start = time.time()
+    for attempt in range(1, 6):
+        result = subprocess.run(["openroad", "-python", "-no_splash", "-exit", sys.argv[0],
+                                 "route_attempt", str(iterations)])
+        print(f"ECO: route attempt {attempt} ended with {result.returncode},"
+              f" {time.time() - start:.0f} s in all", flush=True)
+        if result.returncode == 0:
+            print(f"ECO: released nets: {' '.join(sorted(released_names())) or 'none'}", flush=True)
+            return
+        if result.returncode == 4:
+            iterations *= 2
+        elif result.returncode != 3:
+            sys.exit("ECO: FAIL a route attempt failed")
+    sys.exit("ECO: FAIL the router still left markers, see 8_2_route_drc.rpt")
+
+
+def splice():
+    """Add the routed wires to the patched database, whose other wires stay as they are."""
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(f"{out}/8_1_patch.odb")
+    block = design.getBlock()
+    tech_db = tech.getDB().getTech()
+    unrouted = set(changed_names())
+    changed = changed_names(routed=True)
+    routes = def_routes(f"{out}/8_2_routed.def", set(changed))
+    if sorted(routes) != sorted(changed):
+        sys.exit("ECO: FAIL the routed nets are not the changed nets")
+    for name in changed:
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            if name in unrouted:
+                sys.exit(f"ECO: FAIL {name} already has a wire")
+            odb.dbWire_destroy(net.getWire())
+        encode(net, routes[name], block, tech_db)
+    print(f"ECO: wires of {len(changed)} nets copied from the route", flush=True)
+
+    design.evalTclString("global_connect")
+    design.evalTclString("check_placement -verbose")
+    design.evalTclString(f"check_antennas -report_file {out}/reports/8_3_antennas.txt")
+    if design.evalTclString("design_is_routed") != "1":
+        sys.exit("ECO: FAIL some nets are not routed")
+    design.writeDb(f"{out}/8_3_splice.odb")
+    design.evalTclString(f"write_def {out}/8_3_splice.def")
+    print("ECO: 8_3_splice.odb written", flush=True)
+
+
+def compare(start_def):
+    """Hold the new DEF's routing to the start's and the router's, net by net."""
+    changed = set(changed_names(routed=True))
+    start = def_routes(start_def)
+    routed = def_routes(f"{out}/8_2_routed.def", changed)
+    final = def_routes(f"{out}/8_3_splice.def")
+    failures = 0
+    for name, statements in final.items():
+        expected = routed.get(name) if name in changed else start.get(name)
+        if expected is None:
+            print(f"ECO: FAIL {name} is not in the {'route' if name in changed else 'start'}")
+            failures += 1
+        elif sorted(map(tuple, statements)) != sorted(map(tuple, expected)):
+            print(f"ECO: FAIL the wires of {name} differ from the {'route' if name in changed else 'start'}")
+            failures += 1
+    missing = set(start) - set(final)
+    for name in sorted(missing):
+        print(f"ECO: FAIL {name} of the start is missing")
+        failures += 1
+    print(f"ECO: {len(final) - len(changed)} nets keep the start's wires, {len(changed)} carry the route's,"
+          f" {failures} differ")
+    if failures:
+        sys.exit(1)
+
+
+if step == "route":
+    route()
+elif step == "route_attempt":
+    route_attempt(int(sys.argv[2]))
+elif step == "splice":
+    splice()
+elif step == "compare":
+    compare(sys.argv[2])
+else:
+    sys.exit(f"ECO: unknown step {step}")
