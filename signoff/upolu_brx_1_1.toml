@@ -7,11 +7,34 @@ design = "build/release_1_1/design.json"
 patience = 4
 
 # The design is the patched copy that make release-1-1 writes, and the
-# netlist is its synthesis by make synth-1-1.
+# netlist is its synthesis by make synth-1-1, against which equivalence
+# proves the ECO's netlist.
 [files]
 synth = "build/upolu_brx_1_1/1_synth.v"
 odb = "build/upolu_brx_1_1/6_final.odb"
 gds = "build/upolu_brx_1_1/6_final.gds"
+
+# The counter ECO adds cells in the fill beside the counters and routes only
+# the nets that it changes, so every start cell keeps its place and every
+# other net its wires.
+[frozen]
+start = "build/upolu_brx_leakage/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+except = [
+    "FILLER_*", "eco_*",
+    "_02363_", "_02364_", "_02533_", "_02534_", "_03709_", "_03710_", "_03711_",
+    "_03712_", "_03713_", "_03714_", "_03715_", "_03716_", "_03717_", "_03718_",
+    "_03719_", "_03720_", "_03721_", "_03722_", "_03723_", "_03724_", "_03725_",
+    "_03726_", "_03727_", "_03728_", "_03729_", "_03730_", "_03731_", "_03732_",
+    "_03733_", "_03734_", "_03735_", "_03736_", "_04042_", "_08607_", "_08608_",
+    "_08609_", "_08610_", "_08611_", "_08612_", "_08613_", "_08614_", "_08615_",
+    "_08616_", "_08617_", "_08618_", "_08619_", "_08620_", "_08621_", "_08622_",
+    "_08623_", "_08624_", "_08625_", "_08626_", "_08627_", "_08628_", "_08629_",
+    "_08630_", "_08631_", "_08632_", "_08633_", "_08634_", "_08635_", "_08636_",
+    "_09894_", "_09895_", "_36499_", "_36535_",
+]
+reason = "fill and decap cells (FILLER_*) give up their sites to the new cells (eco_*); the 67 named nets are the counters' sums, inverted counts, event flops' outputs and inverted resets, which the new cells load and which are routed again (release 1.1 counter ECO document)"
 
 [[mode]]
 name = "func"
@@ -136,3 +159,16 @@ max = 96.67
 figure = "core_area_um2"
 min = 17008.0
 max = 17009.0
+
+# Counter ECO, as derived in the release 1.1 counter ECO document
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 117

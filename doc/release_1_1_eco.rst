@@ -1,0 +1,134 @@
+Upolu-BRX release 1.1 counter ECO
+=================================
+
+Release 1.1 changes one rule of the register file: OVERFLOWS and ERRORS
+hold 0xFFFF instead of wrapping (interface, Registers). Every other part
+of the block stays as released in 1.0. The change is made as a functional
+ECO on the recovered database of release 1.0, so that the placement, the
+clock tree and the wires of every untouched net stay as they were signed
+off. The RTL, model and testbench of release 1.1 are release 1.0's with
+the patches in ``eco/`` applied by ``make release-1-1``.
+
+The logic
+---------
+
+Each counter flop is an ``SDFHx1`` whose ``D`` is already the wrapped sum
+``(clear ? 0 : count) + events``, forced to 0 in reset, and whose ``QN``
+is the inverted count. The ECO keeps that sum and ORs a saturate term into
+each ``D``::
+
+    D = sum | saturate
+
+The saturate term is built from signals that settle early in the cycle,
+so that only the OR gate lies on the sum's path:
+
+=========  ================================================================
+Counter    Saturate term
+=========  ================================================================
+OVERFLOWS  not reset, event set, count 0xFFFF, and bit 0 of the sum 0
+ERRORS     not reset, count bits 15 to 2 all 1, and the sum's bits 1:0
+           below the events
+=========  ================================================================
+
+OVERFLOWS takes at most one event a cycle. With the count at 0xFFFF and
+the event set, bit 0 of the sum is 0 without a clear and 1 with one, so a
+clear with an event still gives 1. ERRORS takes up to two events a cycle
+by the interface, and the logic holds for three. With bits 15 to 2 set
+and no clear, the count has passed 0xFFFF exactly when the two low bits of
+the wrapped sum are below the events. With a clear the sum equals the
+events, which is never below them. The count bits come from the flops'
+``QN``, the events from the ``QN`` of the event flops in the burst
+control, and "not reset" from the inverted reset that already drives the
+counter bit 0's ``D`` gate.
+
+The cells are mapped by hand to the kit's cells, in RVT except where a
+bit's sum leaves too little setup slack for an RVT OR gate:
+
+==========================  =====  ====================================
+Cells                       Count  Function
+==========================  =====  ====================================
+``OR4x1``, ``OR2x2``        8      any inverted count bit set, by group
+``NOR3x1``, ``NOR2x1``      4      count full, with the event for
+                                   OVERFLOWS
+``NOR2x1``, ``XOR2x1``,     4      ERRORS sum below the events
+``AO21x1``
+``AND3x2``, ``AND4x2``      2      saturate, one for each counter
+``OR2x2``                   32     ``sum | saturate`` into each ``D``
+**Total**                   **50**
+==========================  =====  ====================================
+
+The OR gate of a bit whose sum has under 80 ps of setup slack at SS is
+LVT, and under 60 ps SLVT. In route run 5 that made bit 15 of OVERFLOWS
+and bits 14 and 15 of ERRORS SLVT, whose sums had 36 to 41 ps.
+
+Nets that the change needs
+--------------------------
+
+==========================================  =====
+Nets                                        Count
+==========================================  =====
+Sums, now into an OR gate                   32
+New ``D`` nets, OR gate to flop             32
+Inverted count bits (OVERFLOWS 16, ERRORS   30
+14), with a new load
+Event flops' ``QN``, with a new load        3
+Inverted reset of each counter              2
+New nets inside the saturate logic          18
+**Total**                                   **117**
+==========================================  =====
+
+These 117 nets are routed again. The router can also need a held net's
+wire out of the way of a new cell's pin, and each such net is routed again
+as well and listed by the stage (see below).
+
+Placement
+---------
+
+The new cells go into sites that fill and decap cells give up beside the
+counters' flops. Each cell is placed where whole fill cells, next to each
+other in one row, add up exactly to its width, nearest the centre of the
+cells that it connects to. Only those fill cells are removed, so no new
+fill is needed and no other cell of the start database moves. In route
+run 5 the 50 cells took the place of 62 fill cells, at most 2.7 um from
+their targets.
+
+Routing
+-------
+
+The changed nets are routed in a scratch database read from the patched
+DEF. Every other signal net there is made special, with its segments,
+vias and patches as special wires, so that the router takes them as fixed
+shapes and routes only the changed nets. The router's patches come from
+the DEF text, since OpenROAD's wire path iterator leaves them out. Where a
+marker names a held net, that net is released and routed again with the
+changed nets. The wires of the changed nets are then copied from the
+scratch route into the patched database, and a stage compares the DEF of
+the result with the start's DEF, net by net: every other net must have the
+start's routing statements exactly, and every changed net the router's.
+
+Running it
+----------
+
+``make eco-1-1`` runs the stages in ``build/upolu_brx_1_1``:
+
+============  =====================================================
+Stage         Work
+============  =====================================================
+8_1_patch     add, connect and place the cells, unroute the changed
+              nets
+8_2_route     route the changed nets around the held wires
+8_3_splice    copy the new wires into the patched database
+8_4_compare   compare every net's routing with the start's or the
+              router's
+8_5_extract   extract in a session of its own
+8_6_timing    time at SS and FF, write the netlist, fail under the
+              margins
+8_7_def,      stream the GDS
+8_8_gds
+============  =====================================================
+
+The timing stage fails if setup at SS is under the leakage recovery's
+10 ps, hold at SS or FF under the closing ECO's 1.5 ps, or any pin breaks
+a slew, capacitance or fanout limit. ``make eco-1-1-targets`` holds the
+database to the RVT floor and the other targets, and
+``signoff/upolu_brx_1_1.toml`` signs it off against the patched RTL.
