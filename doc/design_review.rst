@@ -301,6 +301,243 @@ Specification against the plan
        Each chain's length comes from the stitching script.
      - Scan shift simulation through every chain. Not built yet.
 
+Release 1.1 counter change
+--------------------------
+
+Before release 1.1 made OVERFLOWS and ERRORS saturate, a review worked
+concrete cases through the change, given only the interface description,
+the specification's sections on overflow, protocol errors and the register
+port, and the change itself (findings C1 to C11). The interface
+description states the fixes, and the release 1.1 bench covers them,
+through the ports only. It cannot load a counter or see the ``clk`` cycle
+of a write, which some of the covering tests that the review proposed
+need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Same-cycle write row gives 1, not the number of events. ERRORS is
+       0xFFFE. In cycle ``w`` the ``clk`` side writes ERRORS, and the
+       block at the inputs (``adc_valid`` high) carries ``burst_start``
+       and ``burst_end`` while a burst that is still in its preamble is
+       open. That is two protocol errors, ``burst_start`` while a burst
+       is open and ``burst_end`` in the preamble. The change gives 0x0002
+       afterwards. The Orders and conflicts row says "The counter reads 1
+       afterwards: the write clears it and the event counts", so a model
+       or testbench built from the interface description expects 0x0001.
+       If the same block also carries ``burst_preamble`` of 0 and that
+       error counts (see the item on the maximum number of events), the
+       change gives 0x0003 and the table 0x0001. The change says that a
+       write "still" leaves the count at the number of events, but no
+       current text says so. The specification's Protocol errors section
+       ("ERRORS counts each of these") supports the count of events.
+     - High
+     - Replace the outcome of the row with: "The counter reads the number
+       of events of that cycle afterwards (at most 1 for BURSTS,
+       OVERFLOWS and BLOCKS, at most 3 for ERRORS). The write clears the
+       old value, even 0xFFFF, and every event of that cycle counts."
+     - Bench run counters, release 1.1: OVERFLOWS and ERRORS cleared at
+       0xFFFF during traffic, the read compared with the model's count
+       for a write in each ``clk`` cycle of the access, since the write's
+       cycle cannot be seen at the ports. Weak for OVERFLOWS, whose
+       events come every other cycle.
+   * - C2
+     - Saturation decided on the old value instead of the sum. ERRORS is
+       0xFFFE and a block raises two errors in cycle ``c`` with no write.
+       ``min(0x10000, 0xFFFF)`` gives 0xFFFF, as the change's own example
+       says. An implementation that adds "unless the count is 0xFFFF", or
+       that uses a 16-bit adder, gives 0x0000. ERRORS at 0xFFFD with
+       three errors (0x10000) and ERRORS at 0xFFFE with three errors
+       (0x10001) give 0xFFFF by the rule, and 0x0000 and 0x0001 in such
+       an implementation. After more than 65,535 errors, these are the
+       small counts that the change is meant to remove. OVERFLOWS takes
+       one event per cycle, so a test of OVERFLOWS alone passes such an
+       implementation.
+     - High
+     - Add to the change: "Saturation is decided on the sum of the value
+       and every event of the cycle. 0xFFFE plus 2 or 3, and 0xFFFD plus
+       3, give 0xFFFF." The sum needs 17 bits (or a compare of ``base``
+       with ``0x10000 - n``).
+     - Bench run counters, release 1.1: ERRORS from 0xFFFC, 0xFFFD,
+       0xFFFE and 0xFFFF with one and two errors in a cycle. Three in a
+       cycle cannot happen (C5).
+   * - C3
+     - A clear after a read loses events, and the change does not say so.
+       ERRORS is 0x0005. Software reads ERRORS, and the ``clk`` side
+       samples 0x0005 in cycle ``r``. A block with two errors arrives in
+       cycle ``r + 10``. The read is acknowledged, the handshake
+       completes, and the next write to ERRORS clears it in cycle ``w``,
+       about ``r + 40`` for back-to-back accesses (an access takes about
+       6 ``reg_clk`` cycles). ERRORS is 0x0000 afterwards. Software has
+       counted 5 errors, there were 7, and nothing shows the 2 that were
+       lost. In release 1.0 software can leave the counters running and
+       take deltas modulo 2^16, which loses nothing. From release 1.1 a
+       counter must be cleared to leave saturation, so each read and
+       clear pair has this window.
+     - High
+     - Add to the counters paragraph: "Events that arrive between a read
+       of OVERFLOWS or ERRORS and a later clear are lost, so these
+       counters are not exact running totals. Use BURSTS and BLOCKS for
+       totals." If exact totals of overflows and errors are needed, the
+       write must instead subtract the written value, ``next = min(max(v
+       - wdata, 0) + n, 0xFFFF)``. That changes the write rule of release
+       1.0 and the claim that a repeated write is harmless, so it needs
+       its own review.
+     - Interface, Registers, and bench run counters, release 1.1: errors
+       between a read and the clearing write are lost.
+   * - C4
+     - Order of clear, hold and add not given as one rule. OVERFLOWS is
+       0xFFFF. In cycle ``w`` the ``clk`` side writes OVERFLOWS and a
+       ``burst_start`` finds 16 descriptors queued (one overflow). The
+       change, read as a whole, gives 0x0001 afterwards. The rule is
+       spread over three sentences, and "holds 0xFFFF once a count would
+       pass it" reads as a state with priority. Coded as "if saturated,
+       hold, else if written, load the events, else add", the result is
+       0xFFFF. Coded as a plain RW register with the write first ("if
+       written, clear"), it is 0x0000. A separate saturated flag adds
+       state that the write and ``rst_n`` must also clear.
+     - Medium
+     - State in the change and in the counters paragraph: "In every
+       ``clk`` cycle, OVERFLOWS and ERRORS take ``min(base + n,
+       0xFFFF)``, where ``base`` is 0 in a cycle with a write to the
+       counter and the current value otherwise, and ``n`` is the number
+       of events in that cycle. There is no state beyond the 16-bit
+       count."
+     - Interface, Registers, and bench run counters, release 1.1 (as C1).
+   * - C5
+     - Maximum number of events per cycle not stated. Take one block with
+       ``adc_valid``, ``burst_start``, ``burst_end`` and
+       ``burst_preamble`` of 0, while a burst that is still in its
+       preamble is open. By the Protocol errors table this is
+       ``burst_start`` while open (1), ``burst_end`` in the preamble (2),
+       and possibly ``burst_preamble`` of 0 (3). The table does not say
+       whether the preamble checks apply to a ``burst_start`` that is
+       ignored, and "taken as 1" has nothing to apply to then. So the
+       bound is 2 or 3. With no open burst, the same block gives 2 (the
+       ``burst_end`` falls on block 0, which is preamble because ``P`` is
+       at least 1). The other pairs exclude each other. For OVERFLOWS the
+       change implies one per cycle, but neither document says so. The
+       refused ring write and the 16-descriptor check act on different
+       blocks, and the documents do not give their pipeline stages.
+       "Several" in the change sizes neither the adder nor the test.
+     - Medium
+     - Add to the specification's Protocol errors section: "A block
+       raises at most three errors. The checks of ``burst_preamble``
+       apply to every ``burst_start`` block with ``adc_valid``, also one
+       that is ignored." (Or state the opposite, with a bound of two,
+       whichever release 1.0 does.) Add to Ring occupancy and overflow:
+       "OVERFLOWS counts at most one burst per cycle." Cite both bounds
+       in the change.
+     - Interface, Registers (OVERFLOWS at most one event a cycle, ERRORS
+       at most two), and bench run counters, release 1.1: a block with
+       ``burst_start``, ``burst_end`` and a preamble length inside an
+       open preamble adds exactly two. The bench has no assertion on the
+       bound.
+   * - C6
+     - The ID register does not change. A driver for release 1.0 keeps a
+       running total of OVERFLOWS from deltas modulo 2^16, which the
+       interface description allows ("The counters wrap"). It reads
+       0xFFF0 and later 0x0005, and adds 21. On release 1.1, with the
+       same traffic, it reads 0xFFF0 then 0xFFFF, adds 15, and because it
+       never clears, it adds 0 from then on. ID reads 0x4252_5801 on
+       both, so the driver cannot select its arithmetic, and a driver for
+       1.1 cannot detect a 1.0 part either.
+     - Medium
+     - None. The review proposed an ID of its own for release 1.1 (for
+       example 0x4252_5802), but the change keeps ID and every other
+       register as they are. The interface says that ID reads the same in
+       both releases, so software must know the release otherwise.
+     - Left open: no test can cover a rule that was not changed.
+   * - C7
+     - Protocol errors just after ``rst_n`` not settled. ERRORS is
+       0xFFFF, and a burst with ``P`` = 8 is in its payload when
+       ``rst_n`` is held low for four ``clk`` cycles. Traffic continues,
+       and the burst's ``burst_end`` block arrives 20 cycles after
+       release, before any ``burst_start``. The Resets table says that
+       blocks "are ignored during reset, and after it until the next
+       ``burst_start``". Protocol errors says that ``burst_end`` outside
+       a burst is ignored and counted, and Sample input uses the same
+       word for blocks between bursts, where such a ``burst_end`` does
+       count. ERRORS reads 0x0000 by one reading and 0x0001 by the other,
+       so a test of a reset while saturated has no expected value.
+     - Medium
+     - Add to the ``rst_n`` row: "These blocks raise no protocol error"
+       (or "raise protocol errors as blocks between bursts do", whichever
+       release 1.0 does).
+     - Interface, Resets, and bench run counters, release 1.1: ``rst_n``
+       during a payload with ERRORS at 0xFFFF gives 0, that burst's
+       ``burst_end`` after the reset counts 1, and a later stray
+       ``burst_end`` makes 2.
+   * - C8
+     - What 0xFFFF means is not said. ERRORS is 0xFFFD and two errors
+       arrive. The sum lands exactly on 0xFFFF and does not pass it, and
+       it reads 0xFFFF. One more error would pass it and reads 0xFFFF as
+       well, so the value is well defined. But "holds 0xFFFF once a count
+       would pass it" describes the mechanism, and software is not told
+       that 0xFFFF means 65,535 or more events.
+     - Low
+     - Word the rule as a result: "OVERFLOWS and ERRORS read the number
+       of events since the last clear or ``rst_n``, or 0xFFFF if that
+       number is 65,535 or more."
+     - Interface, Registers, and bench run counters, release 1.1: 685
+       overflows past 0xFFFF still read 0xFFFF.
+   * - C9
+     - Counters paragraph and tables still describe wrapping. OVERFLOWS
+       is 0xFFFF and one more overflow arrives. The Registers text says
+       "The counters wrap", which gives 0x0000, and the change gives
+       0xFFFF. The rows of OVERFLOWS and ERRORS do not mention a limit,
+       and Orders and conflicts has no row for events at 0xFFFF. Only the
+       change names the counters that saturate, so an implementer who
+       builds one counter module for all four can apply saturation to
+       BURSTS and BLOCKS as well, and a test written from the interface
+       description expects the wrap.
+     - Low
+     - Replace "The counters wrap." with "BURSTS and BLOCKS wrap.
+       OVERFLOWS and ERRORS saturate at 0xFFFF." Add "(saturates)" to
+       both register rows. Add a row to Orders and conflicts: "Events
+       that take OVERFLOWS or ERRORS past 0xFFFF. The counter reads
+       0xFFFF until a write or ``rst_n``."
+     - Interface, Registers. BURSTS wraps in bench run counters, release
+       1.1; BLOCKS wraps only in the model's self-test.
+   * - C10
+     - "Holds the new value by the time ``reg_ack`` rises" does not hold
+       for counters. A write to ERRORS takes effect in cycle ``w``, so
+       ERRORS is 0x0000 in ``w + 1``. The acknowledge then crosses to
+       ``reg_clk`` and waits two more ``reg_clk`` cycles, about 15
+       ``clk`` cycles. Error blocks at ``w + 3`` and ``w + 4`` make
+       ERRORS 0x0002 when ``reg_ack`` rises. A test written from the
+       Register port text, expecting 0 after a clearing write, fails
+       under traffic.
+     - Low
+     - Add to step 2: "A counter is 0 from the ``clk`` cycle of the
+       write, plus the events counted since."
+     - Interface, Register port, and bench run counters, release 1.1 (as
+       C11).
+   * - C11
+     - A counter read while events count is missing from Orders and
+       conflicts. ERRORS is 0xFFFE, and a two-error block arrives in the
+       cycle in which the ``clk`` side samples a read of ERRORS. Either
+       0xFFFE or 0xFFFF is "the value of some cycle", but that row names
+       only ESTIMATE, TAPS, WANDER and STATUS. Counters also change with
+       BUSY at 0 (``burst_end`` outside a burst while idle), so the
+       advice to access while BUSY is 0 does not help. A read path tapped
+       from the sum before the limit would return 0x0000, which the
+       counter never held.
+     - Low
+     - Add a row: "A read of a counter while events count. The order is
+       free. The read gives the value that the counter held in one
+       ``clk`` cycle during the access."
+     - Interface, Orders and conflicts, and bench run counters, release
+       1.1: nine reads of ERRORS while it passes 0xFFFF, each matched
+       with the model's trace.
+
 Protocol models
 ---------------
 

@@ -58,8 +58,8 @@ Cells                       Count  Function
 ==========================  =====  ====================================
 
 The OR gate of a bit whose sum has under 80 ps of setup slack at SS is
-LVT, and under 60 ps SLVT. In route run 5 that made bit 15 of OVERFLOWS
-and bits 14 and 15 of ERRORS SLVT, whose sums had 36 to 41 ps.
+LVT, and under 60 ps SLVT. In route run 6 that made bit 15 of OVERFLOWS
+and bits 14 and 15 of ERRORS SLVT, whose sums had 36 to 44 ps.
 
 Nets that the change needs
 --------------------------
@@ -78,8 +78,24 @@ New nets inside the saturate logic          18
 ==========================================  =====
 
 These 117 nets are routed again. The router can also need a held net's
-wire out of the way of a new cell's pin, and each such net is routed again
-as well and listed by the stage (see below).
+wire out of the way, and each such net is routed again as well and listed
+by the stage (see below). In route run 6 those were five nets, so 122
+nets were routed in all:
+
+===========================  ==========================================
+Net                          Why it was released
+===========================  ==========================================
+``_32901_``, ``_36517_``,    its wire lay where a changed net had to
+``_41724_``, ``_41870_``     reach a pin, and the router left a short
+``clknet_leaf_65_clk_regs``  the same, at a counter flop's ``QN``; a
+                             leaf net of the register tree, whose
+                             buffers and sinks stay as they were
+===========================  ==========================================
+
+Which nets are released depends on the wires of the start database, which
+differ between rebuilds (see the repeatability notes in the developers'
+guide). A trial of the same ECO on route run 5's database released 14.
+The sign-off configuration names route run 6's five.
 
 Placement
 ---------
@@ -89,7 +105,7 @@ counters' flops. Each cell is placed where whole fill cells, next to each
 other in one row, add up exactly to its width, nearest the centre of the
 cells that it connects to. Only those fill cells are removed, so no new
 fill is needed and no other cell of the start database moves. In route
-run 5 the 50 cells took the place of 62 fill cells, at most 2.7 um from
+run 6 the 50 cells took the place of 62 fill cells, at most 4.2 um from
 their targets.
 
 Routing
@@ -99,12 +115,41 @@ The changed nets are routed in a scratch database read from the patched
 DEF. Every other signal net there is made special, with its segments,
 vias and patches as special wires, so that the router takes them as fixed
 shapes and routes only the changed nets. The router's patches come from
-the DEF text, since OpenROAD's wire path iterator leaves them out. Where a
-marker names a held net, that net is released and routed again with the
-changed nets. The wires of the changed nets are then copied from the
-scratch route into the patched database, and a stage compares the DEF of
-the result with the start's DEF, net by net: every other net must have the
-start's routing statements exactly, and every changed net the router's.
+the DEF text, since OpenROAD's wire path iterator leaves them out. An
+attempt stops after five passes. Where a marker names a held net, that net
+is released and the route starts again in a new session with it added. A
+second route in the same session repeated the first one's markers
+exactly, without the released nets. The wires of the routed nets are then
+copied from the scratch route into the patched database, and a stage
+compares the DEF of the result with the start's DEF, net by net: every
+other net must have the start's routing statements exactly, and every
+routed net the router's.
+
+The database that the route starts from has never been extracted. A
+database that ``extract_parasitics`` has read carries re-encoded wires,
+and routing around them diverged (partial-route trials record).
+
+Keeping the wires of the nets that only gained a load, so that the router
+would add a branch to them, was tried on route run 5's database and
+dropped: the markers stayed on the same pairs of nets after their
+neighbours were released.
+
+Timing
+------
+
+The OR gate adds 20 to 40 ps to its bit's sum, and the bits with the least
+slack run through the clear decode. After the route, a Vt step swaps, on
+each setup path through a new cell under 10.5 ps, the cell nearest the
+endpoint that has a faster flavour (RVT to LVT, LVT to SLVT), flops and
+the clock tree excepted. A swap keeps every pin and wire, so the
+extraction stands. In route run 6 it took setup at SS from 4.4 to
+10.0 ps with four swaps on the clear decode of ERRORS and OVERFLOWS: two
+repair buffers to SLVT, a hold buffer from RVT to LVT and an ``OR3x1`` to
+SLVT. Hold stayed at 4.4 ps at FF.
+
+In route run 6 the stage took 32 minutes at eight threads, beside two
+sign-off runs: 22 of them for the route, in two attempts. Routing the
+whole die again took 73 to 87 minutes in the closing ECO's route branch.
 
 Running it
 ----------
