@@ -8,7 +8,7 @@ DESIGN := upolu_brx
 BUILD := build/$(DESIGN)
 FLOW_HOME ?= /opt/orfs/flow
 
-# Tool runs use eight threads, pinned so that runs repeat
+# Tool runs use eight threads; see the developers' notes on repeatability
 THREADS := 8
 
 export FLOW_HOME THREADS

@@ -22,7 +22,17 @@ Each stage writes its database and a stamp that holds the hashes of its
 scripts and inputs. Make redoes a stage when the content of those files
 changes, not their dates, so a new checkout of the same commit reuses the
 databases in `build/`. Tool runs use eight threads (`THREADS` in the
-Makefile), and a run repeats exactly at that count.
+Makefile).
+
+A rebuild from the same files repeats every stage up to the placement
+exactly, but not always the clock tree stage: its last step,
+`optimize_mirroring`, breaks ties in an order that follows where nets lie
+in memory, and has flipped one cell differently between two rebuilds. The
+detailed route then spreads that over the die. Between rebuilds expect
+setup to move by about half a picosecond, hold by about one, the RVT share
+after recovery by a tenth of a percent, and the closing ECO to mend
+another hold path or none (`runs/repeat-1.rst`). Quote a figure with the
+run that made it.
 
 Restart from the stage that changed, for example `make grt` after an edit to
 `flow/global_route.tcl`. Judge a change at placement or global route, and
@@ -30,9 +40,16 @@ start detailed routing only with no overflow and timing nearly met.
 
 ## Sign-off and records
 
-`make signoff` builds both databases (the closed one and the leakage
-recovery) and runs `signoff run` on each configuration in `signoff/`, then
-the project's own checks. Give a partial run its own folder, since each run
+`make signoff` builds the three databases (the closed one, the leakage
+recovery and the release 1.1 counter ECO on it) and runs `signoff run` on
+each configuration in `signoff/`, then the project's own checks. Release
+1.1's RTL, model and bench are release 1.0's with the patches in `eco/`
+applied to a copy in `build/release_1_1` by `make release-1-1`; edit a
+copy and make the patch again with `diff -u`, never the release 1.0 files.
+The counter ECO's route releases held nets whose wires block it, and lists
+them. A rebuild can release others, and the `frozen` check of
+`signoff/upolu_brx_1_1.toml` then names them until the configuration is
+brought up to date. Give a partial run its own folder, since each run
 empties it:
 
     signoff run signoff/upolu_brx.toml --only timing --out build/signoff_timing
