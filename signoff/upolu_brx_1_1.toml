@@ -16,13 +16,14 @@ gds = "build/upolu_brx_1_1/6_final.gds"
 
 # The counter ECO adds cells in the fill beside the counters and routes only
 # the nets that it changes, so every start cell keeps its place and every
-# other net its wires.
+# other net its wires. The fill cells that give up their sites are not
+# counted as moved cells.
 [frozen]
 start = "build/upolu_brx_leakage/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 except = [
-    "FILLER_*", "eco_*",
+    "eco_*",
     "_02363_", "_02364_", "_02533_", "_02534_", "_03709_", "_03710_", "_03711_",
     "_03712_", "_03713_", "_03714_", "_03715_", "_03716_", "_03717_", "_03718_",
     "_03719_", "_03720_", "_03721_", "_03722_", "_03723_", "_03724_", "_03725_",
@@ -33,9 +34,9 @@ except = [
     "_08623_", "_08624_", "_08625_", "_08626_", "_08627_", "_08628_", "_08629_",
     "_08630_", "_08631_", "_08632_", "_08633_", "_08634_", "_08635_", "_08636_",
     "_09894_", "_09895_", "_36499_", "_36535_",
-    "_32901_", "_36517_", "_41724_", "_41870_", "clknet_leaf_65_clk_regs",
+    "_32901_", "_36517_", "_41724_", "clknet_leaf_65_clk_regs",
 ]
-reason = "fill and decap cells (FILLER_*) give up their sites to the new cells (eco_*); the first 67 named nets are the counters' sums, inverted counts, event flops' outputs and inverted resets, which the new cells load and which are routed again, and the last 5 are the nets whose wires blocked that route in route run 6 and were routed again with them (release 1.1 counter ECO document)"
+reason = "the new cells (eco_*) and their nets are added; the first 67 named nets are the counters' sums, inverted counts, event flops' outputs and inverted resets, which the new cells load and which are routed again, and the last 4 are nets whose wires blocked that route in route run 6 and were routed again with them (release 1.1 counter ECO document)"
 
 [[mode]]
 name = "func"
