@@ -79,8 +79,9 @@ New nets inside the saturate logic          18
 
 These 117 nets are routed again. The router can also need a held net's
 wire out of the way, and each such net is routed again as well and listed
-by the stage (see below). In route run 6 those were five nets, so 122
-nets were routed in all:
+by the stage (see below). In route run 6 those were five nets, and one of
+them (``_41870_``) came back on its own wires, so 121 nets changed their
+wires:
 
 ===========================  ==========================================
 Net                          Why it was released
@@ -92,10 +93,14 @@ Net                          Why it was released
                              buffers and sinks stay as they were
 ===========================  ==========================================
 
+The sign-off goal allows 122 rerouted nets, the 117 of the logic and the
+five that route run 6 released.
+
 Which nets are released depends on the wires of the start database, which
 differ between rebuilds (see the repeatability notes in the developers'
 guide). A trial of the same ECO on route run 5's database released 14.
-The sign-off configuration names route run 6's five.
+The sign-off configuration names the four of route run 6 whose wires
+changed.
 
 Placement
 ---------
