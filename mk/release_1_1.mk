@@ -110,8 +110,8 @@ eco-1-1-targets: $(RELEASE_1_1_BUILD)/6_final.odb
 # Draw the release 1.1 layout for the README
 .PHONY: picture-1-1
 picture-1-1: runs/upolu_brx_release_1_1.png
-$(PICTURES)/release_1_1_grid.json: $(RELEASE_1_1_BUILD)/6_final.odb flow/picture.py
+build/pictures/release_1_1_grid.json: $(RELEASE_1_1_BUILD)/6_final.odb flow/picture.py
 	@mkdir -p $(@D)
 	$(PYROAD) flow/picture.py grid $< $@
-runs/upolu_brx_release_1_1.png: $(RELEASE_1_1_BUILD)/6_final.gds $(PICTURES)/release_1_1_grid.json flow/picture.py
-	$(KLAYOUT_PYTHON) flow/picture.py gds $< $@ $(PICTURES)/release_1_1_grid.json
+runs/upolu_brx_release_1_1.png: $(RELEASE_1_1_BUILD)/6_final.gds build/pictures/release_1_1_grid.json flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py gds $< $@ build/pictures/release_1_1_grid.json
