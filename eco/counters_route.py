@@ -1,6 +1,7 @@
 # Upolu-BRX release 1.1 counter ECO: routing of the changed nets
 
 import os
+import re
 import subprocess
 import sys
 import time
@@ -236,9 +237,6 @@ def route():
     session did not see the nets that the first left.
     """
     iterations = int(os.environ.get("ECO_ROUTE_ITERATIONS", "5"))
-    released = f"{out}/8_2_released.txt"
-    if os.path.exists(released):
-        os.remove(released)
     start = time.time()
     for attempt in range(1, 6):
         result = subprocess.run(["openroad", "-python", "-no_splash", "-exit", sys.argv[0],
@@ -253,6 +251,26 @@ def route():
         elif result.returncode != 3:
             sys.exit("ECO: FAIL a route attempt failed")
     sys.exit("ECO: FAIL the router still left markers, see 8_2_route_drc.rpt")
+
+
+def route_and_check(start_odb):
+    """Route, copy and check until the wires near the change are clean."""
+    released = f"{out}/8_2_released.txt"
+    if os.path.exists(released):
+        os.remove(released)
+    for round_number in range(1, 6):
+        route()
+        for step_name, *arguments in (("splice",), ("check", start_odb)):
+            result = subprocess.run(["openroad", "-python", "-no_splash", "-exit", sys.argv[0], step_name,
+                                     *arguments])
+            if result.returncode == 3:
+                break
+            if result.returncode != 0:
+                sys.exit(f"ECO: FAIL {step_name} failed")
+        else:
+            print(f"ECO: clean after {round_number} rounds", flush=True)
+            return
+    sys.exit("ECO: FAIL markers near the change after five rounds")
 
 
 def splice():
@@ -286,6 +304,88 @@ def splice():
     print("ECO: 8_3_splice.odb written", flush=True)
 
 
+def markers(report):
+    """The markers of a check_drc report, as (type, nets, box text) tuples."""
+    found = set()
+    with open(report) as text:
+        for entry in text.read().split("violation type:")[1:]:
+            kind = entry.split("\n")[0].strip()
+            nets = tuple(sorted(token[4:] for token in re.search(r"srcs:(.*)", entry).group(1).split()
+                                if token.startswith("net:")))
+            box = re.search(r"bbox = (.*)", entry).group(1).strip()
+            found.add((kind, nets, box))
+    return found
+
+
+def check(start_odb):
+    """Check the spliced database's wires near the change against the start's.
+
+    The router keeps the LEF's spacing to special wires but not its corner
+    spacing and end-of-line rules, so the copied wires are checked with all
+    nets regular, in a box around every routed net, and any marker that the
+    start does not have in that box names held nets to release.
+    """
+    changed = set(changed_names(routed=True))
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(f"{out}/8_3_splice.odb")
+    block = design.getBlock()
+    design.evalTclString(f"set_thread_count {threads}")
+    boxes = [block.findNet(name).getWire().getBBox() for name in changed]
+    margin = 2 * block.getDbUnitsPerMicron()
+    area = [min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+            max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin]
+    design.evalTclString(f"drt::check_drc -box {{{' '.join(map(str, area))}}}"
+                         f" -output_file {out}/reports/8_4_check_drc.rpt")
+    subprocess.run(["openroad", "-python", "-no_splash", "-exit", sys.argv[0], "check_start", start_odb,
+                    " ".join(map(str, area))], check=True)
+    new = markers(f"{out}/reports/8_4_check_drc.rpt") - markers(f"{out}/reports/8_4_check_drc_start.rpt")
+    print(f"ECO: {len(new)} markers near the change that the start does not have", flush=True)
+    blocking = set()
+    for kind, nets, box in sorted(new):
+        print(f"ECO:   {kind} {' '.join(nets)} {box}", flush=True)
+        blocking |= {name for name in nets if name not in changed}
+        if not any(name not in changed for name in nets):
+            coordinates = [float(value) for value in re.findall(r"[-\d.]+", box)[:4]]
+            blocking |= near(block, coordinates, changed)
+    if new:
+        if not blocking:
+            sys.exit("ECO: FAIL markers near the change name no held net")
+        with open(f"{out}/8_2_released.txt", "a") as names:
+            for name in sorted(blocking):
+                print(f"ECO: {name} is released for the next route", flush=True)
+                names.write(name + "\n")
+        sys.exit(3)
+
+
+def near(block, box_um, changed):
+    """The held nets with a wire within 100 nm of a marker's box."""
+    dbu = block.getDbUnitsPerMicron()
+    x1, y1, x2, y2 = (round(value * dbu) for value in box_um)
+    reach = dbu // 10
+    found = set()
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in changed or net.getWire() is None:
+            continue
+        bbox = net.getWire().getBBox()
+        if bbox.xMax() < x1 - reach or bbox.xMin() > x2 + reach or bbox.yMax() < y1 - reach or bbox.yMin() > y2 + reach:
+            continue
+        for kind, name, *place in segments_and_vias(net.getWire()):
+            if kind == "rect" and place[2] >= x1 - reach and place[0] <= x2 + reach \
+                    and place[3] >= y1 - reach and place[1] <= y2 + reach:
+                found.add(net.getName())
+                break
+    return found
+
+
+def check_start(start_odb, area):
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(start_odb)
+    design.evalTclString(f"set_thread_count {threads}")
+    design.evalTclString(f"drt::check_drc -box {{{area}}} -output_file {out}/reports/8_4_check_drc_start.rpt")
+
+
 def compare(start_def):
     """Hold the new DEF's routing to the start's and the router's, net by net."""
     changed = set(changed_names(routed=True))
@@ -312,12 +412,16 @@ def compare(start_def):
 
 
 if step == "route":
-    route()
+    route_and_check(sys.argv[2])
 elif step == "route_attempt":
     route_attempt(int(sys.argv[2]))
 elif step == "splice":
     splice()
 elif step == "compare":
     compare(sys.argv[2])
+elif step == "check":
+    check(sys.argv[2])
+elif step == "check_start":
+    check_start(sys.argv[2], sys.argv[3])
 else:
     sys.exit(f"ECO: unknown step {step}")

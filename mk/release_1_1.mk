@@ -75,11 +75,11 @@ $(RELEASE_1_1_BUILD)/check.stamp: FORCE
 $(RELEASE_1_1_BUILD)/8_1_patch.odb: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.spef $(RELEASE_1_1_BUILD)/eco.stamp
 	$(call release_run,8_1_patch,$(RELEASE_1_1_ECO_ENV) $(OPENROAD) eco/counters_patch.tcl)
 
-# Route the changed nets in a scratch database, then copy their wires
+# Route the changed nets in a scratch database, copy their wires and check
+# them, until no new marker is left near the change
 # The start's DEF, written for its GDS, is what every other net is held to.
 $(RELEASE_1_1_BUILD)/8_3_splice.odb: $(RELEASE_1_1_BUILD)/8_1_patch.odb
-	$(call release_run,8_2_route,$(RELEASE_1_1_ECO_ENV) $(PYROAD) eco/counters_route.py route)
-	$(call release_run,8_3_splice,$(RELEASE_1_1_ECO_ENV) $(PYROAD) eco/counters_route.py splice)
+	$(call release_run,8_2_route,$(RELEASE_1_1_ECO_ENV) $(PYROAD) eco/counters_route.py route $(ECO_BUILD)/6_final.odb)
 	$(call release_run,8_4_compare,$(RELEASE_1_1_ECO_ENV) $(PYROAD) eco/counters_route.py compare $(ECO_BUILD)/6_final.def)
 
 # Extract in a session of its own
