@@ -331,10 +331,11 @@ def check(start_odb):
     design.readDb(f"{out}/8_3_splice.odb")
     block = design.getBlock()
     design.evalTclString(f"set_thread_count {threads}")
-    boxes = [block.findNet(name).getWire().getBBox() for name in changed]
+    rects = [place for name in changed
+             for kind, layer, *place in segments_and_vias(block.findNet(name).getWire()) if kind == "rect"]
     margin = 2 * block.getDbUnitsPerMicron()
-    area = [min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
-            max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin]
+    area = [min(rect[0] for rect in rects) - margin, min(rect[1] for rect in rects) - margin,
+            max(rect[2] for rect in rects) + margin, max(rect[3] for rect in rects) + margin]
     design.evalTclString(f"drt::check_drc -box {{{' '.join(map(str, area))}}}"
                          f" -output_file {out}/reports/8_4_check_drc.rpt")
     subprocess.run(["openroad", "-python", "-no_splash", "-exit", sys.argv[0], "check_start", start_odb,
@@ -346,7 +347,7 @@ def check(start_odb):
         print(f"ECO:   {kind} {' '.join(nets)} {box}", flush=True)
         blocking |= {name for name in nets if name not in changed}
         if not any(name not in changed for name in nets):
-            coordinates = [float(value) for value in re.findall(r"[-\d.]+", box)[:4]]
+            coordinates = [float(value) for value in re.findall(r"-?\d+\.?\d*", box)[:4]]
             blocking |= near(block, coordinates, changed)
     if new:
         if not blocking:
@@ -366,9 +367,6 @@ def near(block, box_um, changed):
     found = set()
     for net in block.getNets():
         if net.isSpecial() or net.getName() in changed or net.getWire() is None:
-            continue
-        bbox = net.getWire().getBBox()
-        if bbox.xMax() < x1 - reach or bbox.xMin() > x2 + reach or bbox.yMax() < y1 - reach or bbox.yMin() > y2 + reach:
             continue
         for kind, name, *place in segments_and_vias(net.getWire()):
             if kind == "rect" and place[2] >= x1 - reach and place[0] <= x2 + reach \
