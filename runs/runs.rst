@@ -15,6 +15,7 @@ route run 2        sign-off    +19.0        0.0          +3.3        0          
 route run 3        sign-off    +6.5         0.0          -2.1        0           0           not run           4
 route run 4        sign-off    +1.9         0.0          +5.9        0           0           8,210 (58.7%)     4
 route run 5        sign-off    +25.6        0.0          +3.3        0           0           8,218 (58.7%)     4
+route run 6        sign-off    +25.2        0.0          +2.3        0           0           8,218 (58.7%)     4
 =================  ==========  ===========  ===========  ==========  ==========  ==========  ================  =====
 
 Placement runs give hold with ideal clocks, before any hold repair. Route
@@ -27,7 +28,10 @@ Route run 3 (``route-3.rst``) was judged by the sign-off's ``slack``,
 ``electrical`` and ``clocks`` checks only. Route runs 4 (``route-4.rst``)
 and 5 (``route-5.rst``) are clean runs of ``make signoff`` in a fresh
 clone; route run 5 is the first with the frozen core and the middle-third
-blockage (``density-1.rst``), and the release. The leakage recovery ran on
+blockage (``density-1.rst``), and release 1.0. Route run 6
+(``route-6.rst``) rebuilt release 1.0 from the same files and built
+release 1.1 on it; why its figures differ from route run 5's is in
+``repeat-1.rst``. The leakage recovery ran on
 route run 2 (``eco-1.rst``), route run 4 (``eco-2.rst``) and route run 5
 (``eco-3.rst``):
 
@@ -37,12 +41,18 @@ Run                Database        RVT          SLVT         Setup (ps)  Hold (p
 leakage ECO 1      route run 2     80.28%       0.24%        +10.2       +6.8
 leakage ECO 2      route run 4     70.51%       0.19%        +1.9        +6.5
 leakage ECO 3      route run 5     81.26%       0.25%        +10.5       +4.3
+leakage ECO 4      route run 6     81.33%       0.25%        +10.0       +4.4
+counter ECO 1      route run 6     @ECO11ROW@
 =================  ==============  ===========  ===========  ==========  ==========
 
 The RTL comparison runs are in ``rtl-1.rst`` and the clock tree diagnosis
 in ``cts-balance.rst``. The hand-off views of route run 2 are in
 ``views-1.rst``, and those of route run 5 in ``views-2.rst`` and, with early
 and late models, ``views-3.rst``.
+
+The counter ECO of release 1.1 (``route-6.rst``) starts from leakage ECO
+4, and ``partial-route-1.rst`` holds the trials that found why routing a
+change around the other nets' wires diverged in route run 5.
 
 Beside the runs, these records hold checks of the project's own scripts:
 ``gds-checks.rst``, ``scan-flush.rst``, ``targets-checks.rst`` and

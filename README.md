@@ -9,94 +9,79 @@ replaying the preamble from a 256-slot burst buffer in six
 A four-phase register port on its own 250 MHz clock sets the training and
 reads status and counters.
 
-<img src="runs/upolu_brx_recovered.png" alt="Recovered layout, route run 5" width="600">
+<img src="runs/upolu_brx_release_1_1.png" alt="Release 1.1 layout, route run 6" width="600">
 
-The picture is the GDS of the recovered database of route run 5: the six
+The picture is the GDS of the release 1.1 database of route run 6: the six
 SRAMs in mirrored pairs on the south edge, samples and soft values on the
-north edge, the register port and scan on the south edge.
-`runs/upolu_brx_congestion.png` maps the global route's usage.
+north edge, the register port and scan on the south edge. Release 1.1 is
+release 1.0's recovered database with 50 cells added beside the counters.
+`runs/upolu_brx_congestion.png` maps the global route's usage of route
+run 5.
 
 ## Status
 
-**Signed off and released (release 1.0).** Route run 5, the clean run of
-`make signoff` from a fresh clone, builds the closed database, its leakage
-recovery and both sign-offs. Both give **SIGNOFF PASS**: 28 checks on the
-closed database and 29 on the recovered one, `goals` among them. Both
-pass again under `signoff run --release`, which also compares the
-recorded figures (closed: 29 passed; recovered: 30 passed). Release 1.0 is
-the build of commit 3f85804. The project's own checks
-all pass: the scan flush of both databases, the four-state reset check,
-both target reports (density of each third at most 60%, the RVT floor on
-the recovered database), the Vt report and the hand-off views, each read
-back. Nothing is listed in `signoff/pending`.
+**Release 1.1: @STATUS11@**
 
-| Target | Required | Measured | Source |
-|---|---|---|---|
-| Compute clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +25.6 ps closed, +10.5 ps recovered, extracted | route run 5, sign-off |
-| Register-port clock | 4 ns, asynchronous | crossings and their bounds met | route run 5, sign-off |
-| Hold | 8 ps uncertainty, at FF | +3.3 ps closed, +4.3 ps recovered, both modes | route run 5, sign-off |
-| Scan shift | 100 MHz | +741 ps setup closed, +677 ps recovered; shift flush of all nine chains passes on both databases | route run 5, sign-off and `make scan-flush` |
-| Throughput | one block per cycle, 100% of payload delivered | 100% at 2.5% empty cycles | route run 5, bench run workload |
-| Cells | about 50,000 | 52,472 synthesized, 59,392 routed without fill, taps and ties | route run 5, sign-off and `make targets` |
-| Outline | fixed at RTL freeze: die 188.514 x 96.660 um (18,221.0 to 18,222.5 um2) | die 188.514 x 96.660 um (18,221.8 um2), core 184.194 x 92.340 um | route run 5, sign-off `goals` |
-| Density per third | at most 60% | 58.3%, 57.8%, 57.5% (west, middle, east) | route run 5, `make targets` |
-| Pins | data, soft and burst on the north edge in lane order; register port and scan on the south | held by `scripts/check_floorplan.py` | `make ci-flow` |
-| Layers | signals to M7, M8 and M9 for power | no signal wire above M7 | route run 5, sign-off |
-| Static IR drop | at most 2.5% per rail, 3 mW per SRAM | 1.72% closed, 1.71% recovered (VDD) | route run 5, sign-off |
-| Vt mix | SLVT at most 25%, RVT at least 30% after recovery | closed: LVT 93.0%, RVT 6.7%, SLVT 0.25%; recovered: LVT 18.5%, RVT 81.3%, SLVT 0.25% | route run 5, `make targets` and `make eco-targets` |
-| Leakage at TT, 25 C | reported before and after recovery | 0.84 mW closed, 0.80 mW recovered on the workload, of 79.4 and 78.4 mW in all; standard cells 63.2 uW closed, 20.3 uW recovered (default activity) | route run 5, sign-off and `make vt-report` |
-| Slew, capacitance, fanout | Liberty's limits | no pin over a limit at any corner, on both databases | route run 5, sign-off |
-| DRC, LVS | no class of error beyond a stock block's | pass, no router marker | route run 5, sign-off |
-| RTL comparison | the netlist proved equal to the RTL | 7 of 7 items, 82 of 19,890 points on random cycles | route run 5, sign-off `rtl` |
-| Coverage | 90% of lines and branches | 100% and 100% | route run 5, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | closed 90% (27 of 30), 95% (19 of 20); recovered 86.7% (26 of 30; one mutant proved equivalent in the closed run survived here), 95% | route run 5, sign-off |
+Release 1.1 makes OVERFLOWS and ERRORS saturate at 0xFFFF instead of
+wrapping (interface, Registers). It is a functional ECO on release 1.0's
+recovered database: 50 hand-mapped cells in the fill beside the counters,
+and only the changed nets routed, around the wires of all others
+(release 1.1 counter ECO document). Its RTL, model and bench are release
+1.0's with the patches in `eco/`, which `make release-1-1` applies to a
+copy, and `signoff/upolu_brx_1_1.toml` signs it off against the patched
+RTL with a `frozen` table whose start is the recovered database.
 
-Figures come from route run 5, the clean run of `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone (`runs/route-5.rst`), whose last
-stages and sign-offs ran at commit 3f85804, and from its recovered database
-(`runs/eco-3.rst`). The release runs ran on the same build at the same
-commit. Later commits change only documents and records. `runs/signoff.csv`
-holds that run's recorded figures, and `runs/runs.rst` lists every run.
+**Release 1.0** (commit 3f85804, route run 5) stays signed off: SIGNOFF
+PASS on the closed (28 checks) and recovered (29) databases, and again
+under `--release`. Route run 6 rebuilt both from the same files and they
+pass again (28 and 29 checks); its figures differ slightly from route run
+5's (`runs/repeat-1.rst`).
+
+@TABLE11@
 
 ### Closed and open
 
-Closed: the specification, interface and review table; the Murphi models;
-the reference model; the RTL, with the two register pairs that synthesis
-merged removed (`runs/rtl-1.rst`); the bench, coverage and mutants; the
-constraints by mode; the flow to GDS with clock tree, routing, fill and a
-closing ECO stage on the extracted wires, which mends hold by Vt swaps
-without a new route and otherwise routes the die again; the frozen
-outline; the density of each third, held by a partial blockage over the
-middle third during global placement (`runs/density-1.rst`); slew and
-capacitance met at the cause, by a 20% margin at global route; setup met
-with a 10 ps repair margin at global route; the leakage recovery ECO with
-its own sign-off configuration, 81.3% RVT with no new violation; the Vt
-report; the hand-off views; the scan flush of both databases; the
-four-state reset check; the clean run, recorded; release 1.0.
+Closed for release 1.1: the review of the change (findings C1 to C11 in the
+review table); the RTL, model and bench patches, with the counters run;
+the counter ECO with its own sign-off configuration, no cell moved and
+every other net on its wires; the cause of route run 5's partial-route
+divergence (`runs/partial-route-1.rst`); the hand-off models, early and
+late at each corner, none optimistic against the block (`runs/views-3.rst`);
+the reasons why the five surviving mutants cannot be killed (specification,
+Test); which step of the flow does not repeat and what moves between
+rebuilds (`runs/repeat-1.rst`).
+
+Closed for release 1.0: the specification, interface and review table; the
+Murphi models; the reference model; the RTL, with the two register pairs
+that synthesis merged removed (`runs/rtl-1.rst`); the bench, coverage and
+mutants; the constraints by mode; the flow to GDS with clock tree,
+routing, fill and a closing ECO stage on the extracted wires; the frozen
+outline; the density of each third (`runs/density-1.rst`); the leakage
+recovery ECO, 81.3% RVT with no new violation; the Vt report; the hand-off
+views; the scan flush of every database; the four-state reset check.
 
 Open, and weaknesses found:
 
-- The closing ECO's route branch routes the whole die again, about 50 to
-  75 minutes, whatever the change. It routed clean in its one trial
-  (`runs/route-5.rst`) but has not produced a signed-off database. Routing
-  the changed nets alone around the others' wires diverged (961,959
-  markers in the first pass); whether the re-encoding of the wires by the
-  extraction causes that was not tested.
+@OPEN11@
+- The closing ECO's route branch still routes the whole die again, about
+  50 to 87 minutes. Its partial route diverged because the stage's session
+  had extracted the database (`runs/partial-route-1.rst`); a partial route
+  from a session that never extracted was not tried in that stage.
+- The clock tree stage does not always repeat: `optimize_mirroring` broke
+  a tie differently in route runs 5 and 6, and the later stages spread
+  that over the die. Setup moves by about half a picosecond and hold by
+  about one between rebuilds (`runs/repeat-1.rst`).
 - The leakage recovery ends after its first batch of 50 cells and leaves
-  6,850 candidates, 11.5% of the cells, in LVT. Its side-load search and
-  retry in halves did not act in route run 5.
-- The clock tree spreads 86 ps at SS on the ungated branch, mostly at the
-  SRAM clock pins; the worst setup path pays 46 ps of skew between a gated
-  branch and the lanes. A trial that retimes the SRAM buffers is recorded
-  (`runs/cts-balance.rst`), not adopted.
-- Hold at FF is the tightest figure: +3.3 ps on an ADC input whose
-  register's clock arrives 22 ps after the mean from which the input budgets
-  count. The closing ECO mended it from -0.7 ps with one Vt swap.
-- The Murphi models check two rules in a variant form: the burst model
-  returns the write pointer after a cut, and the register-port model keeps
-  the request up when ready falls. The design keeps the specification's
-  rules, which the bench covers at the design's clock ratio (protocol
-  models document).
+  about 10,500 cells in LVT (18.4%).
+- The clock tree spreads 85 ps at SS on the ungated branch, mostly at the
+  SRAM clock pins (`runs/cts-balance.rst`).
+- Hold at FF is the tightest figure, +2.3 ps closed in route run 6, on an
+  ADC input.
+- The Murphi models check two rules in a variant form (protocol models
+  document).
+- Mutant 22's equivalence proof finishes near the model checker's time
+  limit, so a run counts it as equivalent, set aside or surviving; the
+  mutant figures move with it.
 
 ## Using it
 
@@ -107,10 +92,13 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model self-tests (`tests/test_model.py`), the four-state
 reset check in Icarus (`make xcheck`, no control output unknown after
 reset), `signoff run
-signoff/upolu_brx.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement with its constraint and floorplan checks
-(`make ci-flow`), and `signoff run --early` on the placed database. It takes
-about 15 minutes on 8 threads (908 s in a clean clone at commit f33c77e).
+signoff/upolu_brx.toml --only lock,design,bench,coverage,mutants`, the
+release 1.1 copy's model self-tests and `signoff run
+signoff/upolu_brx_1_1.toml --only lock,design,bench`, the flow through
+global placement with its constraint and floorplan checks (`make
+ci-flow`), and `signoff run --early` on the placed database. It takes about
+15 minutes on 8 threads alone (1,194 s in a clean clone with an empty home
+at commit 172b78b, beside a sign-off run).
 
 Other targets:
 
@@ -132,7 +120,12 @@ Other targets:
 | `make slack-histogram ODB=...` | the cells of a routed database by their setup slack at SS |
 | `make views` | the hand-off views of the recovered database in `build/views`, each read back |
 | `make views-compare` | the Liberty models' port timing against the block's own |
-| `make signoff` | all of the above, both sign-off runs (closed and recovered), the scan flush of both, the four-state check and the target reports |
+| `make release-1-1` | release 1.0's sources copied to `build/release_1_1` with the release 1.1 patches applied |
+| `make synth-1-1` | the patched RTL synthesized with the same script, `build/upolu_brx_1_1/1_synth.v` |
+| `make eco-1-1` | the counter ECO on the recovered database into `build/upolu_brx_1_1`: database, netlist, SPEF and GDS |
+| `make eco-1-1-targets` | the target report of the release 1.1 database, with the RVT floor |
+| `make picture-1-1` | the release 1.1 layout picture in `runs/` |
+| `make signoff` | all of the above, the three sign-off runs (closed, recovered, release 1.1), the scan flush of each, the four-state check and the target reports |
 | `make scan-flush` | the shift simulation through every chain of `ODB` |
 | `make targets` | utilization, Vt mix, clock insertion and skew, density per third of `ODB` |
 | `make route-picture` | the routed and recovered layout and the congestion pictures in `runs/` |
@@ -140,14 +133,11 @@ Other targets:
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make xcheck` | the four-state reset check in Icarus |
 
-In route run 5, `make signoff` took 96 minutes from a clean clone on 8
-threads to the routed database, and the closing ECO, final and GDS stages
-11 minutes more. The closed database's sign-off took 23 minutes beside the
-leakage recovery (23 minutes), and the recovered database's sign-off, the
-own checks and the views followed (the run was started again from the
-closing ECO stage after fixes to the project's scripts, `runs/route-5.rst`).
-Each sign-off run's last line is its verdict. Pass `SIGNOFF_ARGS=--record`
-or `--release` to both runs. The developers' notes (`DEVELOPERS.md`) tell how to link `build/` and
+In route run 6, the stages to the routed database took 102 minutes from a
+clean clone on 8 threads, the closing ECO, final and GDS stages 11 minutes
+more, the leakage recovery 24 and the counter ECO 32, with other runs
+beside them (`runs/route-6.rst`). Each sign-off run's last line is its
+verdict. Pass `SIGNOFF_ARGS=--record` or `--release` to the three runs. The developers' notes (`DEVELOPERS.md`) tell how to link `build/` and
 restart a stage.
 
 Every stage is redone when the content of its inputs changes, not its
@@ -168,6 +158,7 @@ and the pictures need KLayout's Python module (`$PYTHON_EXE`).
 - `doc/floorplan.rst`: floorplan and power plan.
 - `doc/integration.rst`: notes for chip integration and the hand-off views.
 - `doc/leakage_recovery.rst`: the leakage recovery ECO, its margins and decisions.
+- `doc/release_1_1_eco.rst`: the release 1.1 counter ECO, its cells, nets, route and timing.
 - `doc/design_review.rst`: the review table.
 - `doc/models.rst`: the protocol models and their findings.
 - `runs/`: the run table and records.
