@@ -322,8 +322,10 @@ def check(start_odb):
 
     The router keeps the LEF's spacing to special wires but not its corner
     spacing rule, so the copied wires are checked with all nets regular, in
-    a box around every routed net, and each held net that a marker missing
-    from the start names is released. A marker between routed nets only is
+    a box around the nets that the change itself touches, and each held net
+    that a marker missing from the start names is released. The box leaves
+    out the far parts of long released nets: over the whole die the check
+    took more memory than the machine has. A marker between routed nets only is
     listed and left to the sign-off's routing and DRC checks, since the
     router saw those nets in full. In route run 6 the only such markers,
     end-of-line markers on one net, were not among the sign-off's findings
@@ -335,7 +337,7 @@ def check(start_odb):
     design.readDb(f"{out}/8_3_splice.odb")
     block = design.getBlock()
     design.evalTclString(f"set_thread_count {threads}")
-    rects = [place for name in changed
+    rects = [place for name in changed_names()
              for kind, layer, *place in segments_and_vias(block.findNet(name).getWire()) if kind == "rect"]
     margin = 2 * block.getDbUnitsPerMicron()
     area = [min(rect[0] for rect in rects) - margin, min(rect[1] for rect in rects) - margin,
