@@ -1,5 +1,6 @@
 # Upolu-BRX release 1.1 counter ECO: routing of the changed nets
 
+import json
 import os
 import re
 import subprocess
@@ -26,6 +27,18 @@ def released_names():
         return set()
     with open(f"{out}/8_2_released.txt") as names:
         return set(names.read().split())
+
+
+def load_routes(name):
+    if not os.path.exists(f"{out}/{name}"):
+        return {}
+    with open(f"{out}/{name}") as routes:
+        return json.load(routes)
+
+
+def save_routes(name, routes):
+    with open(f"{out}/{name}", "w") as file:
+        json.dump(routes, file)
 
 
 def def_routes(path, names=None):
@@ -167,12 +180,23 @@ def route_attempt(iterations):
     changed = set(changed_names()) | released_names()
     patch_shapes = {name: patches(statements)
                     for name, statements in def_routes(f"{out}/8_1_patch.def").items()}
+
+    # Hold the routed nets that a check found clean on their last wires
+    # Only the nets near a new marker are routed again, so that each round
+    # has fewer nets to place.
+    settled = load_routes("8_2_settled.json")
+    for name, statements in settled.items():
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        encode(net, statements, block, tech_db)
+        patch_shapes[name] = patches(statements)
     held = 0
     for net in block.getNets():
         if net.isSpecial():
             continue
         wire = net.getWire()
-        if net.getName() in changed:
+        if net.getName() in changed and net.getName() not in settled:
             if wire is not None:
                 odb.dbWire_destroy(wire)
             continue
@@ -190,7 +214,8 @@ def route_attempt(iterations):
         odb.dbWire_destroy(wire)
         net.setSpecial()
         held += 1
-    print(f"ECO: {held} nets held as special wires, {len(changed)} nets to route", flush=True)
+    print(f"ECO: {held} nets held as special wires, {len(settled)} of them routed before,"
+          f" {len(changed) - len(settled)} nets to route", flush=True)
 
     # Route them
     design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
@@ -214,13 +239,16 @@ def route_attempt(iterations):
                 print(f"ECO: {name} blocks the route and is released", flush=True)
                 names.write(name + "\n")
         sys.exit(3 if blocking else 4)
-    for name in changed:
+    for name in changed - set(settled):
         if block.findNet(name).getWire() is None:
             sys.exit(f"ECO: FAIL {name} has no wire after the route")
     with open(f"{out}/8_2_rerouted.txt", "w") as names:
         names.write("\n".join(sorted(changed)) + "\n")
     design.evalTclString(f"write_def {out}/8_2_routed.def")
-    print(f"ECO: {len(changed)} nets routed, 8_2_routed.def written", flush=True)
+    routes = dict(settled)
+    routes.update(def_routes(f"{out}/8_2_routed.def", changed - set(settled)))
+    save_routes("8_2_routes.json", routes)
+    print(f"ECO: {len(changed)} nets routed, {len(settled)} of them in an earlier round", flush=True)
 
 
 def route():
@@ -253,11 +281,15 @@ def route():
     sys.exit("ECO: FAIL the router still left markers, see 8_2_route_drc.rpt")
 
 
-def route_and_check(start_odb):
-    """Route, copy and check until the wires near the change are clean."""
-    released = f"{out}/8_2_released.txt"
-    if os.path.exists(released):
-        os.remove(released)
+def route_and_check(start_odb, fresh=True):
+    """Route, copy and check until the wires near the change are clean.
+
+    Without fresh, the rounds go on from the released and settled nets of
+    an earlier run.
+    """
+    for name in ("8_2_released.txt", "8_2_settled.json", "8_2_routes.json"):
+        if fresh and os.path.exists(f"{out}/{name}"):
+            os.remove(f"{out}/{name}")
     for round_number in range(1, 6):
         route()
         for step_name, *arguments in (("splice",), ("check", start_odb)):
@@ -282,7 +314,7 @@ def splice():
     tech_db = tech.getDB().getTech()
     unrouted = set(changed_names())
     changed = changed_names(routed=True)
-    routes = def_routes(f"{out}/8_2_routed.def", set(changed))
+    routes = load_routes("8_2_routes.json")
     if sorted(routes) != sorted(changed):
         sys.exit("ECO: FAIL the routed nets are not the changed nets")
     for name in changed:
@@ -349,15 +381,22 @@ def check(start_odb):
     new = markers(f"{out}/reports/8_4_check_drc.rpt") - markers(f"{out}/reports/8_4_check_drc_start.rpt")
     print(f"ECO: {len(new)} markers near the change that the start does not have", flush=True)
     blocking = set()
+    reroute = set()
     for kind, nets, box in sorted(new):
         held = {name for name in nets if name not in changed}
         print(f"ECO:   {kind} {' '.join(nets)} {box}{'' if held else ', routed nets only'}", flush=True)
-        blocking |= held
+        if held:
+            blocking |= held
+            reroute |= set(nets) - held
     if blocking:
         with open(f"{out}/8_2_released.txt", "a") as names:
             for name in sorted(blocking):
                 print(f"ECO: {name} is released for the next route", flush=True)
                 names.write(name + "\n")
+        routes = load_routes("8_2_routes.json")
+        save_routes("8_2_settled.json", {name: statements for name, statements in routes.items()
+                                         if name not in reroute})
+        print(f"ECO: {len(reroute)} routed nets are routed again with them", flush=True)
         sys.exit(3)
 
 
@@ -373,7 +412,7 @@ def compare(start_def):
     """Hold the new DEF's routing to the start's and the router's, net by net."""
     changed = set(changed_names(routed=True))
     start = def_routes(start_def)
-    routed = def_routes(f"{out}/8_2_routed.def", changed)
+    routed = load_routes("8_2_routes.json")
     final = def_routes(f"{out}/8_3_splice.def")
     failures = 0
     for name, statements in final.items():
@@ -396,6 +435,8 @@ def compare(start_def):
 
 if step == "route":
     route_and_check(sys.argv[2])
+elif step == "resume":
+    route_and_check(sys.argv[2], fresh=False)
 elif step == "route_attempt":
     route_attempt(int(sys.argv[2]))
 elif step == "splice":
