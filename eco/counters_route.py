@@ -354,10 +354,12 @@ def check(start_odb):
 
     The router keeps the LEF's spacing to special wires but not its corner
     spacing rule, so the copied wires are checked with all nets regular, in
-    a box around the nets that the change itself touches, and each held net
-    that a marker missing from the start names is released. The box leaves
-    out the far parts of long released nets: over the whole die the check
-    took more memory than the machine has. A marker between routed nets only is
+    a box around the nets that the change itself touches. Each held net
+    that a marker missing from the start names is released, and the routed
+    nets that such a marker names are routed again; a routed net held on
+    its wires in a round is as blind to that rule as a held one. The box
+    leaves out the far parts of long released nets: over the whole die the
+    check took more memory than the machine has. A marker between routed nets only is
     listed and left to the sign-off's routing and DRC checks, since the
     router saw those nets in full. In route run 6 the only such markers,
     end-of-line markers on one net, were not among the sign-off's findings
@@ -385,10 +387,10 @@ def check(start_odb):
     for kind, nets, box in sorted(new):
         held = {name for name in nets if name not in changed}
         print(f"ECO:   {kind} {' '.join(nets)} {box}{'' if held else ', routed nets only'}", flush=True)
-        if held:
+        if held or len(nets) > 1:
             blocking |= held
             reroute |= set(nets) - held
-    if blocking:
+    if blocking or reroute:
         with open(f"{out}/8_2_released.txt", "a") as names:
             for name in sorted(blocking):
                 print(f"ECO: {name} is released for the next route", flush=True)
