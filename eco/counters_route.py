@@ -359,11 +359,10 @@ def check(start_odb):
     nets that such a marker names are routed again; a routed net held on
     its wires in a round is as blind to that rule as a held one. The box
     leaves out the far parts of long released nets: over the whole die the
-    check took more memory than the machine has. A marker between routed nets only is
-    listed and left to the sign-off's routing and DRC checks, since the
-    router saw those nets in full. In route run 6 the only such markers,
-    end-of-line markers on one net, were not among the sign-off's findings
-    on the ECO's first database.
+    check took more memory than the machine has. A marker on one routed
+    net alone is listed and left to the sign-off's routing and DRC checks:
+    in route run 6 such end-of-line markers were not among the sign-off's
+    findings on the ECO's first database.
     """
     changed = set(changed_names(routed=True))
     tech = Tech()
