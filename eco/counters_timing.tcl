@@ -39,9 +39,11 @@ proc faster_vt {master} {
     return ""
 }
 
-# Mend setup through the new cells by Vt
+# Mend setup by Vt
 # The OR gate adds 20 to 40 ps to a sum whose slack can be as low as 36 ps
-# at SS. On each path through a new cell under the target, the cell nearest
+# at SS, and a released clock leaf net moves the clock of the flops that it
+# drives, so paths elsewhere can lose a few picoseconds. On each setup path
+# under the target, the cell nearest
 # the endpoint with a faster flavour is swapped (RVT to LVT, LVT to SLVT),
 # flops and the clock tree excepted. A round stands only if hold at no corner falls under the
 # closing ECO's 1.5 ps and no slew, capacitance or fanout violation is
@@ -53,7 +55,7 @@ lassign [eco_state] setup_start hold_ff_start hold_ss_start electrical_start
 for {set round 1} {$round <= 6} {incr round} {
     set swaps [dict create]
     set short 0
-    foreach end [find_timing_paths -path_delay max -scenes ss -through [get_pins eco_*/Y] \
+    foreach end [find_timing_paths -path_delay max -scenes ss \
                      -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_target] {
         incr short
         foreach pin [lreverse [[$end path] pins]] {
@@ -72,7 +74,7 @@ for {set round 1} {$round <= 6} {incr round} {
         }
     }
     if {![dict size $swaps]} {
-        puts "ECO: Vt round $round: $short paths through the new cells under $setup_target ps, no cell to swap"
+        puts "ECO: Vt round $round: $short paths under $setup_target ps, no cell to swap"
         break
     }
     lassign [eco_state] setup hold_ff hold_ss electrical
