@@ -77,30 +77,20 @@ New nets inside the saturate logic          18
 **Total**                                   **117**
 ==========================================  =====
 
-These 117 nets are routed again. The router can also need a held net's
-wire out of the way, and each such net is routed again as well and listed
-by the stage (see below). In route run 6 those were five nets, and one of
-them (``_41870_``) came back on its own wires, so 121 nets changed their
-wires:
-
-===========================  ==========================================
-Net                          Why it was released
-===========================  ==========================================
-``_32901_``, ``_36517_``,    its wire lay where a changed net had to
-``_41724_``, ``_41870_``     reach a pin, and the router left a short
-``clknet_leaf_65_clk_regs``  the same, at a counter flop's ``QN``; a
-                             leaf net of the register tree, whose
-                             buffers and sinks stay as they were
-===========================  ==========================================
-
-The sign-off goal allows 122 rerouted nets, the 117 of the logic and the
-five that route run 6 released.
+These 117 nets are routed again. The route also needs some held nets out
+of the way, and each such net is released, routed again with them and
+listed by the stage (see Routing). In route run 6 the stage released 80
+nets, of which four came back on their own wires, so 193 nets changed
+their wires: the 117 of the logic and 76 released. Among the released
+are three leaf nets of the register tree (``clknet_leaf_63_clk_regs`` to
+``clknet_leaf_65_clk_regs``) and two of its delay nets, whose buffers and
+sinks stay as they were. The sign-off configuration names route run 6's
+76 and allows 193 rerouted nets.
 
 Which nets are released depends on the wires of the start database, which
 differ between rebuilds (see the repeatability notes in the developers'
-guide). A trial of the same ECO on route run 5's database released 14.
-The sign-off configuration names the four of route run 6 whose wires
-changed.
+guide), and on the order of the route's rounds. A trial of the route's
+first version on route run 5's database released 14 nets.
 
 Placement
 ---------
@@ -120,19 +110,34 @@ The changed nets are routed in a scratch database read from the patched
 DEF. Every other signal net there is made special, with its segments,
 vias and patches as special wires, so that the router takes them as fixed
 shapes and routes only the changed nets. The router's patches come from
-the DEF text, since OpenROAD's wire path iterator leaves them out. An
-attempt stops after five passes. Where a marker names a held net, that net
-is released and the route starts again in a new session with it added. A
-second route in the same session repeated the first one's markers
-exactly, without the released nets. The wires of the routed nets are then
-copied from the scratch route into the patched database, and a stage
-compares the DEF of the result with the start's DEF, net by net: every
-other net must have the start's routing statements exactly, and every
-routed net the router's.
+the DEF text, since OpenROAD's wire path iterator leaves them out. The
+database that the route starts from has never been extracted: a database
+that ``extract_parasitics`` has read carries re-encoded wires, and routing
+around them diverged (partial-route trials record).
 
-The database that the route starts from has never been extracted. A
-database that ``extract_parasitics`` has read carries re-encoded wires,
-and routing around them diverged (partial-route trials record).
+The route works in rounds:
+
+1. An attempt routes the nets with five passes. Where a marker names a
+   held net, that net is released and the attempt starts again in a new
+   session with it added. A second route in the same session repeated the
+   first one's markers exactly, without the released nets.
+2. The routed wires are copied into the patched database, with the
+   decoder's operations rebuilt from the DEF statements.
+3. ``drt::check_drc`` runs on the copy, with every net regular, in a box
+   around the nets that the change touches, and on the start database in
+   the same box. The router keeps the LEF's spacing to special wires but
+   not its corner spacing rule (the ECO's first database in route run 6
+   failed sign-off on 19 corner spacings and three M2.S.6 markers). Each
+   held net that a new marker names is released, and the routed nets in a
+   marker between two nets are routed again. The routed nets that no such
+   marker names are held on their wires in the next round, so that each
+   round moves fewer nets.
+
+The stage ends when a round leaves no such marker, after five rounds at
+most. A marker on one routed net alone is listed and left to the
+sign-off's checks. A stage then compares the DEF of the result with the
+start's DEF, net by net: every other net must have the start's routing
+statements exactly, and every routed net the router's.
 
 Keeping the wires of the nets that only gained a load, so that the router
 would add a branch to them, was tried on route run 5's database and
@@ -143,18 +148,22 @@ Timing
 ------
 
 The OR gate adds 20 to 40 ps to its bit's sum, and the bits with the least
-slack run through the clear decode. After the route, a Vt step swaps, on
-each setup path through a new cell under 10.5 ps, the cell nearest the
-endpoint that has a faster flavour (RVT to LVT, LVT to SLVT), flops and
-the clock tree excepted. A swap keeps every pin and wire, so the
-extraction stands. In route run 6 it took setup at SS from 4.4 to
-10.0 ps with four swaps on the clear decode of ERRORS and OVERFLOWS: two
-repair buffers to SLVT, a hold buffer from RVT to LVT and an ``OR3x1`` to
-SLVT. Hold stayed at 4.4 ps at FF.
+slack run through the clear decode. A released clock leaf net also moves
+the clock of the flops on it, so paths elsewhere can lose a few
+picoseconds. After the route, a Vt step swaps, on each setup path at SS
+under 10.5 ps, the cell nearest the endpoint that has a faster flavour
+(RVT to LVT, LVT to SLVT), flops and the clock tree excepted. A swap keeps
+every pin and wire, so the extraction stands. In route run 6 it took setup
+at SS from 4.8 to 10.8 ps with nine swaps: four on the clear decode of
+ERRORS and OVERFLOWS (two repair buffers to SLVT, a hold buffer from RVT
+to LVT and an ``OR3x1`` to SLVT) and five repair buffers to LVT on FFE
+paths. Hold stayed at 4.6 ps at FF.
 
-In route run 6 the stage took 32 minutes at eight threads, beside two
-sign-off runs: 22 of them for the route, in two attempts. Routing the
-whole die again took 73 to 87 minutes in the closing ECO's route branch.
+In route run 6 the route took three rounds over all its nets in the
+stage (about 50 minutes at eight threads beside two sign-off runs), and
+four more rounds, holding the clean nets, after the check was changed
+(22 minutes), against 73 to 87 minutes for routing the whole die again in
+the closing ECO's route branch (route run 6 record).
 
 Running it
 ----------
@@ -166,13 +175,14 @@ Stage         Work
 ============  =====================================================
 8_1_patch     add, connect and place the cells, unroute the changed
               nets
-8_2_route     route the changed nets around the held wires
-8_3_splice    copy the new wires into the patched database
+8_2_route     route the changed nets around the held wires, copy
+              them into the patched database and check them, in
+              rounds
 8_4_compare   compare every net's routing with the start's or the
               router's
 8_5_extract   extract in a session of its own
-8_6_timing    time at SS and FF, write the netlist, fail under the
-              margins
+8_6_timing    mend setup by Vt, time at SS and FF, write the
+              netlist, fail under the margins
 8_7_def,      stream the GDS
 8_8_gds
 ============  =====================================================
