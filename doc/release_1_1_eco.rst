@@ -79,13 +79,13 @@ New nets inside the saturate logic          18
 
 These 117 nets are routed again. The route also needs some held nets out
 of the way, and each such net is released, routed again with them and
-listed by the stage (see Routing). In route run 6 the stage released 80
-nets, of which four came back on their own wires, so 193 nets changed
-their wires: the 117 of the logic and 76 released. Among the released
-are three leaf nets of the register tree (``clknet_leaf_63_clk_regs`` to
+listed by the stage (see Routing). In route run 6 the ECO released 90
+nets, of which seven came back on their own wires, so 200 nets changed
+their wires: the 117 of the logic and 83 released. Among the released are
+three leaf nets of the register tree (``clknet_leaf_63_clk_regs`` to
 ``clknet_leaf_65_clk_regs``) and two of its delay nets, whose buffers and
 sinks stay as they were. The sign-off configuration names route run 6's
-76 and allows 193 rerouted nets.
+83 and allows 200 rerouted nets.
 
 Which nets are released depends on the wires of the start database, which
 differ between rebuilds (see the repeatability notes in the developers'
@@ -135,7 +135,14 @@ The route works in rounds:
 
 The stage ends when a round leaves no such marker, after five rounds at
 most. A marker on one routed net alone is listed and left to the
-sign-off's checks. A stage then compares the DEF of the result with the
+sign-off's checks.
+
+The check's box covers the nets that the change touches, since a box
+that spanned the released long nets took 25 GB and was killed. Corner
+spacings on a released long net far from the change are therefore not
+seen by the stage. In route run 6 the sign-off found 11 of them on the
+first database and, after two rounds fed with its markers by hand, 5 on
+the second, which keep release 1.1 from sign-off. A stage then compares the DEF of the result with the
 start's DEF, net by net: every other net must have the start's routing
 statements exactly, and every routed net the router's.
 
@@ -162,7 +169,8 @@ paths. Hold stayed at 4.6 ps at FF.
 In route run 6 the route took three rounds over all its nets in the
 stage (about 50 minutes at eight threads beside two sign-off runs), and
 four more rounds, holding the clean nets, after the check was changed
-(22 minutes), against 73 to 87 minutes for routing the whole die again in
+(22 minutes), and three rounds fed with the sign-off's markers (15
+minutes), against 73 to 87 minutes for routing the whole die again in
 the closing ECO's route branch (route run 6 record).
 
 Running it

@@ -53,8 +53,24 @@ What ran
    hand with the stage's commands. Since the stage's scripts changed
    during the run, a fresh ``make eco-1-1`` reruns it from the start and
    may release other nets.
-5. The ECO's database was signed off with ``--record`` (commit 204e429)
-   and then with ``--release``.
+5. That database was signed off with ``--record`` (commit 204e429). It
+   passed 27 checks and failed ``routing`` on 11 corner spacings and the
+   DRC deck on three M3.S.6 markers, on released long nets outside the
+   check's box.
+6. The nets of those 11 markers were fed to the stage by hand (held ones
+   released, routed ones routed again), and ``resume`` ran three more
+   rounds (19, 4 and 3 nets) that left no marker in the box. Compare,
+   extraction, timing (eight Vt swaps, setup 4.6 to 10.6 ps) and the GDS
+   followed by hand. The configuration was brought to the 83 released
+   nets whose wires changed (commit d14db13), and the last sign-off with
+   ``--record`` passed 28 checks and failed ``routing`` alone, on five
+   corner spacings, again on released long nets away from the change::
+
+       fail rules/Corner_Spacing/M2: 2 ... _03382_ and net8567 at 114.000 41.139 um,
+           _39218_ and _39239_ at 128.005 43.605 um
+       fail rules/Corner_Spacing/M3: 3 ... _02720_ and _44511_ at 90.675 39.005 um, ...
+
+   No release run was made for release 1.1, since it is not signed off.
 
 Figures
 -------
@@ -62,34 +78,26 @@ Figures
 =============================  ============  ============  ================
 Figure                         Closed        Recovered     Release 1.1
 =============================  ============  ============  ================
-Verdict                        PASS, 28      PASS, 29      FAIL, 27 passed
+Verdict                        PASS, 28      PASS, 29      FAIL, 28 passed
 Release run                    PASS, 29      PASS, 30      not run
-Setup at SS                    +25.2 ps      +10.0 ps      +10.8 ps
-Hold at FF                     +2.3 ps       +4.4 ps       +4.3 ps
+Setup at SS                    +25.2 ps      +10.0 ps      +10.6 ps
+Hold at FF                     +2.3 ps       +4.4 ps       +4.6 ps
 Shift setup at SS              +740 ps       +677 ps       +677 ps
 IR drop (VDD)                  1.72%         1.71%         1.71%
 Workload power                 79.45 mW      78.45 mW      78.45 mW
 Leakage on the workload        0.84 mW       0.80 mW       0.80 mW
 RVT, SLVT                      6.7%, 0.25%   81.33%, 0.25% 81.33%, 0.26%
-Wire length                    279,980 um    279,980 um    280,455 um
-Router markers                 0             0             11
+Wire length                    279,980 um    279,980 um    280,456 um
+Routing markers                0             0             5
 Mutants, all and control       90%, 95%      90%, 95%      90%, 95%
-Cells added, moved, resized    ..            0, 0, 44,730  50, 0, 9
-Nets rerouted                  ..            0             193
+Cells added, moved, resized    ..            0, 0, 44,730  50, 0, 8
+Nets rerouted                  ..            0             200
 =============================  ============  ============  ================
 
-The release 1.1 run fails only ``routing``::
-
-    fail rules/Corner_Spacing/M2: 1 ... _34962_ and u_buffer.u_control.candidate[4] at 90.060 44.181 um
-    fail rules/Corner_Spacing/M3: 10 ... _02500_ and _41894_ at 85.815 40.781 um,
-        _02717_ and clknet_leaf_41_u_datapath.estimator.divider.training_clk at 115.767 40.638 um ...
-
-and ``drc`` on three M3.S.6 corner-to-corner spacings at the same kind of
-places. Every marker lies on a net that the ECO rerouted, most of them
-released long nets, and several outside the box that the stage's check
-covers (about 58 to 92 um in x). ``frozen``, ``equiv``, ``rtl``,
-``gatesim``, ``slack``, ``electrical``, ``lvs``, ``mutants`` and ``goals``
-pass.
+The release 1.1 figures are those of the last sign-off (step 6). Its
+database routed 207 nets: the 117 of the logic and 90 released, of which
+seven came back on their own wires. The first database's sign-off
+(step 5) gave setup +10.8 ps and hold +4.3 ps with 193 rerouted nets.
 
 Release 1.0 rebuilt
 -------------------
@@ -123,4 +131,6 @@ Counter ECO, first          32 min    two sign-off runs
 Counter ECO, rounds 1 to 3  50 min    sign-off runs of release 1.0
 Counter ECO, rounds 4 to 7  23 min
 Mending, extraction, GDS    6 min
+Rounds from the sign-off    15 min
+Mending, extraction, GDS    7 min
 ==========================  ========  ==================================

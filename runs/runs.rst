@@ -42,7 +42,7 @@ leakage ECO 1      route run 2     80.28%       0.24%        +10.2       +6.8
 leakage ECO 2      route run 4     70.51%       0.19%        +1.9        +6.5
 leakage ECO 3      route run 5     81.26%       0.25%        +10.5       +4.3
 leakage ECO 4      route run 6     81.33%       0.25%        +10.0       +4.4
-counter ECO 1      route run 6     81.33%       0.26%        +10.8       +4.3
+counter ECO 1      route run 6     81.33%       0.26%        +10.6       +4.6
 =================  ==============  ===========  ===========  ==========  ==========
 
 The RTL comparison runs are in ``rtl-1.rst`` and the clock tree diagnosis

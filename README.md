@@ -20,17 +20,19 @@ run 5.
 
 ## Status
 
-**Release 1.1: not signed off yet.** Route run 6, the clean run of `make signoff`
-from a fresh clone, built release 1.1's database and `signoff run` passes
-27 of its 29 checks, among them `frozen` (no start cell moved, 50 cells
-added, 193 nets rerouted, each named), `equiv` and `rtl` against the
-patched RTL, `gatesim`, `mutants` and `goals`. It fails `routing` on 11
-corner spacings and the DRC deck on 3 corner-to-corner spacings on M3,
-between rerouted nets and their neighbours away from the change
+**Release 1.1: not signed off.** Route run 6, the clean run of `make
+signoff` from a fresh clone, built release 1.1's database, and its last
+`signoff run` passes 28 of its 29 checks, among them `frozen` (no start
+cell moved, 50 cells added, 200 nets rerouted, each named), `equiv` and
+`rtl` against the patched RTL, `gatesim`, `drc`, `lvs`, `mutants` and
+`goals`. It fails `routing` on 5 corner spacings between nets that the
+counter ECO rerouted and their neighbours, away from the change
 (`runs/route-6.rst`). The ECO's route holds every other net as special
-wires, to which the router keeps no corner spacing, and its own check of
-the copied wires looks only near the change. The scan flush and the target
-report pass on the new database.
+wires, to which OpenROAD's router keeps no corner spacing, and its own
+check of the copied wires looks only near the change. Two more rounds fed
+with the sign-off's own markers took the count from 11 to 5; no release
+run was made. The scan flush and the target report pass on the new
+database.
 
 Release 1.1 makes OVERFLOWS and ERRORS saturate at 0xFFFF instead of
 wrapping (interface, Registers). It is a functional ECO on release 1.0's
@@ -49,11 +51,11 @@ pass again (28 and 29 checks); its figures differ slightly from route run
 
 | Target | Required | Release 1.1, route run 6 | Source |
 |---|---|---|---|
-| Compute clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +10.8 ps | sign-off, commit 204e429 |
-| Hold | 8 ps uncertainty, at FF | +4.3 ps, both modes | sign-off |
+| Compute clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +10.6 ps | sign-off, commit d14db13 |
+| Hold | 8 ps uncertainty, at FF | +4.6 ps, both modes | sign-off |
 | Scan shift | 100 MHz | +677 ps setup; shift flush of all nine chains passes | sign-off and `make scan-flush` |
 | Counter change | OVERFLOWS and ERRORS saturate; BURSTS and BLOCKS wrap | the patched bench passes, counters run included | sign-off `bench`, `gatesim` |
-| ECO | only the change's cells and nets | no start cell moved, 50 cells added, 9 resized by Vt, 193 nets rerouted (117 for the logic, 76 released) | sign-off `frozen` and `goals` |
+| ECO | only the change's cells and nets | no start cell moved, 50 cells added, 8 resized by Vt, 200 nets rerouted (117 for the logic, 83 released) | sign-off `frozen` and `goals` |
 | Equivalence | the netlist equal to the patched RTL and its synthesis | `rtl` 7 of 7, `equiv` 6 of 6 | sign-off |
 | Outline | die 188.514 x 96.660 um | unchanged (18,221.8 um2) | sign-off `goals` |
 | Density per third | at most 60% | 58.3%, 57.9%, 57.5% | `make eco-1-1-targets` |
@@ -61,7 +63,7 @@ pass again (28 and 29 checks); its figures differ slightly from route run
 | Vt mix | SLVT at most 25%, RVT at least 30% | LVT 18.41%, RVT 81.33%, SLVT 0.26% of 59,442 cells | `make eco-1-1-targets` |
 | Power | reported | 78.45 mW on the workload, 0.80 mW of it leakage | sign-off |
 | Slew, capacitance, fanout | Liberty's limits | no pin over a limit | sign-off |
-| DRC, LVS | no class of error beyond a stock block's | LVS passes; **routing fails on 11 corner spacings and the deck on 3 M3.S.6** | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass; **`routing` fails on 5 corner spacings (M2 2, M3 3)** | sign-off |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 90% and 95% | sign-off |
 
 Release 1.0's figures, rebuilt in route run 6 from the files of commit
@@ -70,7 +72,7 @@ cf2ff3f: setup +25.2 ps closed and +10.0 ps recovered, hold +2.3 and
 81.33% after recovery; route run 5's are in `runs/route-5.rst`. Both
 release 1.0 configurations passed `signoff run --release` on route run
 6's build (29 and 30 checks). The figures above come from route run 6's
-sign-off of the release 1.1 database at commit 204e429;
+last sign-off of the release 1.1 database, at commit d14db13;
 `runs/signoff.csv` holds route run 6's recorded figures, and
 `runs/runs.rst` lists every run.
 
@@ -98,19 +100,23 @@ views; the scan flush of every database; the four-state reset check.
 
 Open, and weaknesses found:
 
-- Release 1.1 is not signed off: `routing` and the DRC deck find 14
-  corner spacings between nets that the counter ECO rerouted and their
-  neighbours. The ECO's route holds all other nets as special wires, and
-  OpenROAD's router keeps the LEF's spacing to them but not the corner
-  spacing rule. The stage's check of the copied wires covers only a box
-  around the change, so markers on long released nets outside it were
-  left. Route run 6's ECO also ran partly by hand while its check was
-  being changed (`runs/route-6.rst`), so a fresh `make eco-1-1` follows
-  the committed stage and can release other nets than those the
-  configuration names.
-- The counter ECO released 80 held nets, among them three leaf nets and
-  two delay nets of the register tree, to route 117; `frozen` names the
-  76 whose wires changed.
+- Release 1.1 is not signed off: `routing` finds 5 corner spacings
+  between nets that the counter ECO rerouted and their neighbours. The
+  ECO's route holds all other nets as special wires, and OpenROAD's router
+  keeps the LEF's spacing to them but not the corner spacing rule. The
+  stage's check of the copied wires covers only a box around the change
+  (a whole-die check took more memory than the machine has), so markers
+  on long released nets outside it are left. Each round fed with the
+  sign-off's markers halved them (11, then 5). A check of each released
+  net's own box, or a final route of the rerouted nets with their
+  neighbours regular, would be the next attempt.
+- Route run 6's ECO ran partly by hand while its check was changed, and
+  its last two rounds took their markers from the sign-off's routing
+  report (`runs/route-6.rst`). A fresh `make eco-1-1` runs the committed
+  stage from the start and can release other nets than the 83 that the
+  configuration names, and `frozen` then fails until they are named.
+- The counter ECO released 90 held nets to route the 117 of the logic,
+  among them three leaf nets and two delay nets of the register tree.
 - The closing ECO's route branch still routes the whole die again, about
   50 to 87 minutes. Its partial route diverged because the stage's session
   had extracted the database (`runs/partial-route-1.rst`); a partial route
