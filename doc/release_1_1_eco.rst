@@ -160,7 +160,7 @@ the clock of the flops on it, so paths elsewhere can lose a few
 picoseconds. After the route, a Vt step swaps, on each setup path at SS
 under 10.5 ps, the cell nearest the endpoint that has a faster flavour
 (RVT to LVT, LVT to SLVT), flops and the clock tree excepted. A swap keeps
-every pin and wire, so the extraction stands. In route run 6 it took setup
+every pin and wire, so the extraction stands. On route run 6's first database it took setup
 at SS from 4.8 to 10.8 ps with nine swaps: four on the clear decode of
 ERRORS and OVERFLOWS (two repair buffers to SLVT, a hold buffer from RVT
 to LVT and an ``OR3x1`` to SLVT) and five repair buffers to LVT on FFE
