@@ -75,24 +75,24 @@ What ran
 Figures
 -------
 
-=============================  ============  ============  ================
-Figure                         Closed        Recovered     Release 1.1
-=============================  ============  ============  ================
-Verdict                        PASS, 28      PASS, 29      FAIL, 28 passed
-Release run                    PASS, 29      PASS, 30      not run
-Setup at SS                    +25.2 ps      +10.0 ps      +10.6 ps
-Hold at FF                     +2.3 ps       +4.4 ps       +4.6 ps
-Shift setup at SS              +740 ps       +677 ps       +677 ps
-IR drop (VDD)                  1.72%         1.71%         1.71%
-Workload power                 79.45 mW      78.45 mW      78.45 mW
-Leakage on the workload        0.84 mW       0.80 mW       0.80 mW
-RVT, SLVT                      6.7%, 0.25%   81.33%, 0.25% 81.33%, 0.26%
-Wire length                    279,980 um    279,980 um    280,456 um
-Routing markers                0             0             5
-Mutants, all and control       90%, 95%      90%, 95%      90%, 95%
-Cells added, moved, resized    ..            0, 0, 44,730  50, 0, 8
-Nets rerouted                  ..            0             200
-=============================  ============  ============  ================
+=============================  ==============  ==============  ================
+Figure                         Closed          Recovered       Release 1.1
+=============================  ==============  ==============  ================
+Verdict                        PASS, 28        PASS, 29        FAIL, 28 passed
+Release run                    PASS, 29        PASS, 30        not run
+Setup at SS                    +25.2 ps        +10.0 ps        +10.6 ps
+Hold at FF                     +2.3 ps         +4.4 ps         +4.6 ps
+Shift setup at SS              +740 ps         +677 ps         +677 ps
+IR drop (VDD)                  1.72%           1.71%           1.71%
+Workload power                 79.45 mW        78.45 mW        78.45 mW
+Leakage on the workload        0.84 mW         0.80 mW         0.80 mW
+RVT, SLVT                      6.7%, 0.25%     81.33%, 0.25%   81.33%, 0.26%
+Wire length                    279,980 um      279,980 um      280,456 um
+Routing markers                0               0               5
+Mutants, all and control       90%, 95%        90%, 95%        90%, 95%
+Cells added, moved, resized    ..              0, 0, 44,730    50, 0, 8
+Nets rerouted                  ..              0               200
+=============================  ==============  ==============  ================
 
 The release 1.1 figures are those of the last sign-off (step 6). Its
 database routed 207 nets: the 117 of the logic and 90 released, of which
