@@ -151,8 +151,8 @@ release 1.1 copy's model self-tests and `signoff run
 signoff/upolu_brx_1_1.toml --only lock,design,bench`, the flow through
 global placement with its constraint and floorplan checks (`make
 ci-flow`), and `signoff run --early` on the placed database. It takes about
-15 minutes on 8 threads alone (1,194 s in a clean clone with an empty home
-at commit 172b78b, beside a sign-off run).
+15 minutes on 8 threads (1,030 s in a clean clone with an empty home at
+commit 35bc1dc; later commits change only documents).
 
 Other targets:
 
