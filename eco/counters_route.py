@@ -15,6 +15,13 @@ out = os.environ["ECO_DIR"]
 threads = os.environ["THREADS"]
 platform = os.environ["PLATFORM_DIR"]
 
+# Grid and margin of the wire check, in um
+CHECK_TILE = 15
+CHECK_MARGIN = 1
+
+# Rounds of route, splice and check before the stage gives up
+ROUNDS = 8
+
 
 def changed_names(routed=False):
     with open(f"{out}/{'8_2_rerouted' if routed else 'changed_nets'}.txt") as names:
@@ -282,15 +289,15 @@ def route():
 
 
 def route_and_check(start_odb, fresh=True):
-    """Route, copy and check until the wires near the change are clean.
+    """Route, copy and check until the wires around the routed nets are clean.
 
     Without fresh, the rounds go on from the released and settled nets of
     an earlier run.
     """
-    for name in ("8_2_released.txt", "8_2_settled.json", "8_2_routes.json"):
+    for name in ("8_2_released.txt", "8_2_settled.json", "8_2_routes.json", "8_4_check_tiles_start.json"):
         if fresh and os.path.exists(f"{out}/{name}"):
             os.remove(f"{out}/{name}")
-    for round_number in range(1, 6):
+    for round_number in range(1, ROUNDS + 1):
         route()
         for step_name, *arguments in (("splice",), ("check", start_odb)):
             result = subprocess.run(["openroad", "-python", "-no_splash", "-exit", sys.argv[0], step_name,
@@ -302,7 +309,7 @@ def route_and_check(start_odb, fresh=True):
         else:
             print(f"ECO: clean after {round_number} rounds", flush=True)
             return
-    sys.exit("ECO: FAIL markers near the change after five rounds")
+    sys.exit(f"ECO: FAIL markers around the routed nets after {ROUNDS} rounds")
 
 
 def splice():
@@ -349,38 +356,75 @@ def markers(report):
     return found
 
 
+def tile_boxes(block, names):
+    """Check boxes on a fixed grid, over every wire of the named nets.
+
+    A box is a tile of the grid that a wire comes within the margin of,
+    grown by the margin so that a marker on a tile's edge lies wholly in
+    one box. The grid is fixed, so a tile's box is the same in every round
+    and the start's markers in it are checked once.
+    """
+    units = block.getDbUnitsPerMicron()
+    size = CHECK_TILE * units
+    margin = CHECK_MARGIN * units
+    die = block.getDieArea()
+    tiles = set()
+    for name in names:
+        for kind, _, *place in segments_and_vias(block.findNet(name).getWire()):
+            x1, y1, x2, y2 = place if kind == "rect" else (place[0], place[1], place[0], place[1])
+            for column in range((x1 - margin) // size, (x2 + margin) // size + 1):
+                for row in range((y1 - margin) // size, (y2 + margin) // size + 1):
+                    tiles.add((column, row))
+    return sorted((max(die.xMin(), column * size - margin), max(die.yMin(), row * size - margin),
+                   min(die.xMax(), (column + 1) * size + margin), min(die.yMax(), (row + 1) * size + margin))
+                  for column, row in tiles)
+
+
 def check(start_odb):
-    """Check the spliced database's wires near the change against the start's.
+    """Check the spliced database's wires around every routed net against the start's.
 
     The router keeps the LEF's spacing to special wires but not its corner
     spacing rule, so the copied wires are checked with all nets regular, in
-    a box around the nets that the change itself touches. Each held net
-    that a marker missing from the start names is released, and the routed
-    nets that such a marker names are routed again; a routed net held on
-    its wires in a round is as blind to that rule as a held one. The box
-    leaves out the far parts of long released nets: over the whole die the
-    check took more memory than the machine has. A marker on one routed
-    net alone is listed and left to the sign-off's routing and DRC checks:
-    in route run 6 such end-of-line markers were not among the sign-off's
-    findings on the ECO's first database.
+    boxes on a grid over every wire of the routed nets, the released ones
+    included: in route run 6 a box around the change alone missed five
+    corner spacings on the far parts of released long nets, which the
+    sign-off found. One box over all of them took more memory than the
+    machine has; a box of 15 um takes about 10 s. Each held net that a
+    marker missing from the start names is released, and the routed nets
+    that such a marker names are routed again; a routed net held on its
+    wires in a round is as blind to that rule as a held one. A marker on
+    one routed net alone is listed and left to the sign-off's routing and
+    DRC checks: in route run 6 such end-of-line markers were not among the
+    sign-off's findings on the ECO's first database.
     """
     changed = set(changed_names(routed=True))
     tech = Tech()
     design = Design(tech)
     design.readDb(f"{out}/8_3_splice.odb")
-    block = design.getBlock()
-    design.evalTclString(f"set_thread_count {threads}")
-    rects = [place for name in changed_names()
-             for kind, layer, *place in segments_and_vias(block.findNet(name).getWire()) if kind == "rect"]
-    margin = 2 * block.getDbUnitsPerMicron()
-    area = [min(rect[0] for rect in rects) - margin, min(rect[1] for rect in rects) - margin,
-            max(rect[2] for rect in rects) + margin, max(rect[3] for rect in rects) + margin]
-    design.evalTclString(f"drt::check_drc -box {{{' '.join(map(str, area))}}}"
-                         f" -output_file {out}/reports/8_4_check_drc.rpt")
-    subprocess.run(["openroad", "-python", "-no_splash", "-exit", sys.argv[0], "check_start", start_odb,
-                    " ".join(map(str, area))], check=True)
-    new = markers(f"{out}/reports/8_4_check_drc.rpt") - markers(f"{out}/reports/8_4_check_drc_start.rpt")
-    print(f"ECO: {len(new)} markers near the change that the start does not have", flush=True)
+    boxes = tile_boxes(design.getBlock(), sorted(changed))
+    print(f"ECO: checking {len(boxes)} boxes of {CHECK_TILE} um around {len(changed)} routed nets", flush=True)
+    found = {}
+    for database, name in ((f"{out}/8_3_splice.odb", "8_4_check_tiles.json"),
+                           (start_odb, "8_4_check_tiles_start.json")):
+        known = load_routes(name) if name.endswith("start.json") else {}
+        missing = [box for box in boxes if " ".join(map(str, box)) not in known]
+        if missing:
+            with open(f"{out}/8_4_boxes.json", "w") as file:
+                json.dump(missing, file)
+            subprocess.run(["openroad", "-python", "-no_splash", "-exit", sys.argv[0], "check_tiles", database,
+                            name], check=True)
+        found[name] = load_routes(name)
+        if len(found[name]) < len(missing):
+            sys.exit(f"ECO: FAIL {name} has {len(found[name])} of {len(missing)} boxes")
+    new = set()
+    for box in boxes:
+        key = " ".join(map(str, box))
+        for database in found.values():
+            if key not in database:
+                sys.exit(f"ECO: FAIL box {key} was not checked")
+        new |= ({(kind, tuple(nets), place) for kind, nets, place in found["8_4_check_tiles.json"][key]}
+                - {(kind, tuple(nets), place) for kind, nets, place in found["8_4_check_tiles_start.json"][key]})
+    print(f"ECO: {len(new)} markers around the routed nets that the start does not have", flush=True)
     blocking = set()
     reroute = set()
     for kind, nets, box in sorted(new):
@@ -401,12 +445,30 @@ def check(start_odb):
         sys.exit(3)
 
 
-def check_start(start_odb, area):
+def check_tiles(database, name):
+    """Run the router's check in each box of 8_4_boxes.json, adding the markers to a file of their own.
+
+    The start's file keeps the boxes of earlier rounds; the spliced
+    database's file is written anew.
+    """
+    with open(f"{out}/8_4_boxes.json") as file:
+        boxes = json.load(file)
+    result = load_routes(name) if name.endswith("start.json") else {}
     tech = Tech()
     design = Design(tech)
-    design.readDb(start_odb)
+    design.readDb(database)
     design.evalTclString(f"set_thread_count {threads}")
-    design.evalTclString(f"drt::check_drc -box {{{area}}} -output_file {out}/reports/8_4_check_drc_start.rpt")
+    report = f"{out}/reports/8_4_check_drc_box.rpt"
+    for box in boxes:
+        if os.path.exists(report):
+            os.remove(report)
+        design.evalTclString(f"drt::check_drc -box {{{' '.join(map(str, box))}}} -output_file {report}")
+        if not os.path.exists(report):
+            sys.exit(f"ECO: FAIL the check of box {box} wrote no report")
+        result[" ".join(map(str, box))] = [list(marker) for marker in sorted(markers(report))]
+    save_routes(name, result)
+    print(f"ECO: {len(boxes)} boxes of {database} checked,"
+          f" {sum(len(result[' '.join(map(str, box))]) for box in boxes)} markers", flush=True)
 
 
 def compare(start_def):
@@ -446,7 +508,7 @@ elif step == "compare":
     compare(sys.argv[2])
 elif step == "check":
     check(sys.argv[2])
-elif step == "check_start":
-    check_start(sys.argv[2], sys.argv[3])
+elif step == "check_tiles":
+    check_tiles(sys.argv[2], sys.argv[3])
 else:
     sys.exit(f"ECO: unknown step {step}")
