@@ -123,27 +123,35 @@ The route works in rounds:
    first one's markers exactly, without the released nets.
 2. The routed wires are copied into the patched database, with the
    decoder's operations rebuilt from the DEF statements.
-3. ``drt::check_drc`` runs on the copy, with every net regular, in a box
-   around the nets that the change touches, and on the start database in
-   the same box. The router keeps the LEF's spacing to special wires but
-   not its corner spacing rule (the ECO's first database in route run 6
-   failed sign-off on 19 corner spacings and three M2.S.6 markers). Each
-   held net that a new marker names is released, and the routed nets in a
-   marker between two nets are routed again. The routed nets that no such
-   marker names are held on their wires in the next round, so that each
-   round moves fewer nets.
+3. ``drt::check_drc`` runs on the copy, with every net regular, in boxes
+   over every wire of the routed nets, the released ones included, and on
+   the start database in the same boxes. The router keeps the LEF's
+   spacing to special wires but not its corner spacing rule (the ECO's
+   first database in route run 6 failed sign-off on 19 corner spacings
+   and three M2.S.6 markers). Each held net that a new marker names is
+   released, and the routed nets in a marker between two nets are routed
+   again. The routed nets that no such marker names are held on their
+   wires in the next round, so that each round moves fewer nets.
 
-The stage ends when a round leaves no such marker, after five rounds at
+The stage ends when a round leaves no such marker, after 16 rounds at
 most. A marker on one routed net alone is listed and left to the
 sign-off's checks.
 
-The check's box covers the nets that the change touches, since a box
-that spanned the released long nets took 25 GB and was killed. Corner
-spacings on a released long net far from the change are therefore not
-seen by the stage. In route run 6 the sign-off found 11 of them on the
-first database and, after two rounds fed with its markers by hand, 5 on
-the second, which keep release 1.1 from sign-off. A stage then compares the DEF of the result with the
-start's DEF, net by net: every other net must have the start's routing
+The boxes are the tiles of a fixed 15 um grid that a routed wire comes
+within 1 um of, each grown by 1 um so that a marker on a tile's edge lies
+wholly in one box. One box over all the released long nets took 25 GB and
+was killed, and route run 6's stage checked only a box around the nets
+that the change touches: the sign-off then found 11 corner spacings on
+released long nets outside it on the first database and, after two rounds
+fed with its markers by hand, 5 on the second, which kept release 1.1
+from sign-off. On that second database the grid's check (25 boxes around
+207 routed nets, 7.4 minutes for both databases, 3.3 GB at most) found exactly
+those 5 corner spacings and the four end-of-line and spacing markers on
+``_38254_``, and nothing else. The start's markers are kept per box for
+the later rounds, since the grid does not move.
+
+A stage then compares the DEF of the result with the start's DEF, net by
+net: every other net must have the start's routing
 statements exactly, and every routed net the router's.
 
 Keeping the wires of the nets that only gained a load, so that the router

@@ -20,7 +20,7 @@ CHECK_TILE = 15
 CHECK_MARGIN = 1
 
 # Rounds of route, splice and check before the stage gives up
-ROUNDS = 8
+ROUNDS = 16
 
 
 def changed_names(routed=False):
