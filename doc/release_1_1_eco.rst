@@ -128,10 +128,18 @@ The route works in rounds:
    the start database in the same boxes. The router keeps the LEF's
    spacing to special wires but not its corner spacing rule (the ECO's
    first database in route run 6 failed sign-off on 19 corner spacings
-   and three M2.S.6 markers). Each held net that a new marker names is
-   released, and the routed nets in a marker between two nets are routed
-   again. The routed nets that no such marker names are held on their
-   wires in the next round, so that each round moves fewer nets.
+   and three M2.S.6 markers). For a corner spacing between two nets, the
+   shorter of the two is routed again (released, if it was held) and the
+   other keeps its wires; in the next attempt a routing obstruction over
+   the marker's gap, grown by 12 nm on M2 and M3 and by 35 nm above, keeps
+   the new route at least the corner spacing from the kept corner in both
+   axes, since the router does keep its spacing to an obstruction. The
+   obstructions live only in the scratch database. An obstruction that
+   the router cannot pass releases the kept net instead, and a pair whose
+   obstruction was tried once is treated as any other marker: each held
+   net that it names is released and each routed net routed again. The
+   routed nets that no marker names are held on their wires in the next
+   round, so that each round moves fewer nets.
 
 The stage ends when a round leaves no such marker, after 16 rounds at
 most. A marker on one routed net alone is listed and left to the

@@ -19,6 +19,12 @@ platform = os.environ["PLATFORM_DIR"]
 CHECK_TILE = 15
 CHECK_MARGIN = 1
 
+# Growth of a keep-out over a corner spacing marker, in database units:
+# with the layer's spacing of 18 nm (M2, M3) or 24 nm (M4 to M7) to it, a
+# routed wire then stands at least the corner spacing of 20 or 40 nm from
+# the held corner in both axes
+KEEPOUT_GROW = {"M2": 12, "M3": 12, "M4": 35, "M5": 35, "M6": 35, "M7": 35}
+
 # Rounds of route, splice and check before the stage gives up
 ROUNDS = 16
 
@@ -224,6 +230,22 @@ def route_attempt(iterations):
     print(f"ECO: {held} nets held as special wires, {len(settled)} of them routed before,"
           f" {len(changed) - len(settled)} nets to route", flush=True)
 
+    # Keep the routed nets off the held corners that the check found them at
+    # The router keeps its spacing to a routing obstruction, so an
+    # obstruction over the gap of a corner spacing marker, grown until that
+    # spacing exceeds the corner spacing rule in both axes, keeps the next
+    # route of the routed net away from the held net's corner. The scratch
+    # database is never written, so the obstructions stay out of the result.
+    keepouts = [keepout for keepout in load_routes("8_2_keepouts.json") or []
+                if keepout["held"] not in changed - set(settled)]
+    for keepout in keepouts:
+        grow = KEEPOUT_GROW[keepout["layer"]]
+        x1, y1, x2, y2 = keepout["box"]
+        odb.dbObstruction_create(block, tech_db.findLayer(keepout["layer"]),
+                                 x1 - grow, y1 - grow, x2 + grow, y2 + grow)
+    if keepouts:
+        print(f"ECO: {len(keepouts)} keep-outs at held corners", flush=True)
+
     # Route them
     design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
     design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
@@ -234,13 +256,21 @@ def route_attempt(iterations):
     print(f"ECO: {markers} markers after {iterations} passes", flush=True)
     if markers:
         blocking = set()
-        with open(f"{out}/reports/8_2_route_drc.rpt") as report:
-            for line in report:
-                if line.strip().startswith("srcs:"):
-                    names = {token[4:] for token in line.split() if token.startswith("net:")}
-                    blocking |= {name for name in names
-                                 if name not in changed
-                                 and block.findNet(name).getSigType() not in ("POWER", "GROUND")}
+        for kind, names, place in route_markers(f"{out}/reports/8_2_route_drc.rpt"):
+            blocking |= {name for name in names
+                         if name not in changed
+                         and block.findNet(name).getSigType() not in ("POWER", "GROUND")}
+            # A keep-out that a routed net cannot pass releases its held net
+            layer, box = marker_box(place, block.getDbUnitsPerMicron())
+            for keepout in list(keepouts):
+                grow = KEEPOUT_GROW[keepout["layer"]] + 1
+                x1, y1, x2, y2 = keepout["box"]
+                if (keepout["layer"] == layer and box[0] <= x2 + grow and box[2] >= x1 - grow
+                        and box[1] <= y2 + grow and box[3] >= y1 - grow):
+                    print(f"ECO: the keep-out at {keepout['held']} blocks the route", flush=True)
+                    blocking.add(keepout["held"])
+                    keepouts.remove(keepout)
+        save_routes("8_2_keepouts.json", keepouts)
         with open(f"{out}/8_2_released.txt", "a") as names:
             for name in sorted(blocking):
                 print(f"ECO: {name} blocks the route and is released", flush=True)
@@ -294,7 +324,8 @@ def route_and_check(start_odb, fresh=True):
     Without fresh, the rounds go on from the released and settled nets of
     an earlier run.
     """
-    for name in ("8_2_released.txt", "8_2_settled.json", "8_2_routes.json", "8_4_check_tiles_start.json"):
+    for name in ("8_2_released.txt", "8_2_settled.json", "8_2_routes.json", "8_2_keepouts.json",
+                 "8_4_check_tiles_start.json"):
         if fresh and os.path.exists(f"{out}/{name}"):
             os.remove(f"{out}/{name}")
     for round_number in range(1, ROUNDS + 1):
@@ -356,6 +387,27 @@ def markers(report):
     return found
 
 
+def route_markers(report):
+    """The markers of the router's report, as (type, nets, box text) tuples."""
+    found = []
+    with open(report) as text:
+        for entry in text.read().split("violation type:")[1:]:
+            kind = entry.split("\n")[0].strip()
+            sources = re.search(r"srcs:(.*)", entry)
+            nets = tuple(sorted(token[4:] for token in (sources.group(1).split() if sources else [])
+                                if token.startswith("net:")))
+            found.append((kind, nets, re.search(r"bbox = (.*)", entry).group(1).strip()))
+    return found
+
+
+def marker_box(place, units):
+    """A marker's layer and box in database units, from its box text."""
+    found = re.fullmatch(r"\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", place)
+    if found is None:
+        sys.exit(f"ECO: FAIL a marker's box is not read: {place}")
+    return found.group(5), [round(float(value) * units) for value in found.groups()[:4]]
+
+
 def tile_boxes(block, names):
     """Check boxes on a fixed grid, over every wire of the named nets.
 
@@ -389,9 +441,14 @@ def check(start_odb):
     included: in route run 6 a box around the change alone missed five
     corner spacings on the far parts of released long nets, which the
     sign-off found. One box over all of them took more memory than the
-    machine has; a box of 15 um takes about 10 s. Each held net that a
-    marker missing from the start names is released, and the routed nets
-    that such a marker names are routed again; a routed net held on its
+    machine has; a box of 15 um takes about 10 s. For a corner spacing
+    between two nets, the shorter one is routed again, released if held,
+    and kept off the other's corner by a keep-out: releasing the held net
+    each time moved long nets, whose new wires broke the rule elsewhere
+    (route run 7: 25, 25, 17, 5, 8, 4, 1, 3 new markers in eight rounds).
+    For any other marker missing from the start, or a pair whose keep-out
+    was already tried, each held net that it names is released and the
+    routed nets that it names are routed again; a routed net held on its
     wires in a round is as blind to that rule as a held one. A marker on
     one routed net alone is listed and left to the sign-off's routing and
     DRC checks: in route run 6 such end-of-line markers were not among the
@@ -427,12 +484,35 @@ def check(start_odb):
     print(f"ECO: {len(new)} markers around the routed nets that the start does not have", flush=True)
     blocking = set()
     reroute = set()
+    keepouts = load_routes("8_2_keepouts.json") or []
+    kept = {(keepout["held"], keepout["routed"]) for keepout in keepouts}
+    block = design.getBlock()
+    units = block.getDbUnitsPerMicron()
+    lengths = {name: block.findNet(name).getWire().getLength() if block.findNet(name).getWire() else 0
+               for kind, nets, box in new for name in nets}
     for kind, nets, box in sorted(new):
         held = {name for name in nets if name not in changed}
         print(f"ECO:   {kind} {' '.join(nets)} {box}{'' if held else ', routed nets only'}", flush=True)
+        routed = set(nets) - held
+        if kind == "Corner Spacing" and len(nets) == 2:
+            # The shorter net alone is routed again, kept off the other's
+            # corner, which stays on its wires, unless a keep-out between
+            # the two was already tried
+            moved, kept_net = sorted(nets, key=lambda name: (lengths[name], name))
+            if (kept_net, moved) not in kept:
+                layer, place = marker_box(box, units)
+                keepouts.append({"layer": layer, "box": place, "held": kept_net, "routed": moved})
+                kept.add((kept_net, moved))
+                if moved in held:
+                    blocking.add(moved)
+                else:
+                    reroute.add(moved)
+                print(f"ECO: {moved} is routed again off the corner of {kept_net}", flush=True)
+                continue
         if held or len(nets) > 1:
             blocking |= held
-            reroute |= set(nets) - held
+            reroute |= routed
+    save_routes("8_2_keepouts.json", keepouts)
     if blocking or reroute:
         with open(f"{out}/8_2_released.txt", "a") as names:
             for name in sorted(blocking):
