@@ -79,13 +79,13 @@ New nets inside the saturate logic          18
 
 These 117 nets are routed again. The route also needs some held nets out
 of the way, and each such net is released, routed again with them and
-listed by the stage (see Routing). In route run 6 the ECO released 90
-nets, of which seven came back on their own wires, so 200 nets changed
-their wires: the 117 of the logic and 83 released. Among the released are
-three leaf nets of the register tree (``clknet_leaf_63_clk_regs`` to
-``clknet_leaf_65_clk_regs``) and two of its delay nets, whose buffers and
-sinks stay as they were. The sign-off configuration names route run 6's
-83 and allows 200 rerouted nets.
+listed by the stage (see Routing). In route runs 6 and 7 the ECO
+released 93 nets, of which seven came back on their own wires, so 203 nets
+changed their wires: the 117 of the logic and 86 released. Among the
+released are three leaf nets of the register tree
+(``clknet_leaf_63_clk_regs`` to ``clknet_leaf_65_clk_regs``) and two of
+its delay nets, whose buffers and sinks stay as they were. The sign-off
+configuration names the 86 and allows 203 rerouted nets.
 
 Which nets are released depends on the wires of the start database, which
 differ between rebuilds (see the repeatability notes in the developers'
@@ -188,6 +188,13 @@ four more rounds, holding the clean nets, after the check was changed
 (22 minutes), and three rounds fed with the sign-off's markers (15
 minutes), against 73 to 87 minutes for routing the whole die again in
 the closing ECO's route branch (route run 6 record).
+
+In route run 7 the stage's rounds with the grid check but without the
+keep-outs ran for about 65 minutes and failed after eight rounds (25 to
+1 new markers a round); the two rounds with the keep-out rule, from route
+run 6's last state, took about eight minutes each (route run 7 record).
+The Vt step then swapped eight cells and took setup at SS from 4.6 to
+10.6 ps, with hold at 4.6 ps at FF.
 
 Running it
 ----------

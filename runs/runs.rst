@@ -43,6 +43,7 @@ leakage ECO 2      route run 4     70.51%       0.19%        +1.9        +6.5
 leakage ECO 3      route run 5     81.26%       0.25%        +10.5       +4.3
 leakage ECO 4      route run 6     81.33%       0.25%        +10.0       +4.4
 counter ECO 1      route run 6     81.33%       0.26%        +10.6       +4.6
+counter ECO 2      route run 7     81.33%       0.26%        +10.6       +4.6
 =================  ==============  ===========  ===========  ==========  ==========
 
 The RTL comparison runs are in ``rtl-1.rst`` and the clock tree diagnosis
@@ -51,7 +52,8 @@ in ``cts-balance.rst``. The hand-off views of route run 2 are in
 and late models, ``views-3.rst``.
 
 The counter ECO of release 1.1 (``route-6.rst``) starts from leakage ECO
-4, and ``partial-route-1.rst`` holds the trials that found why routing a
+4; route run 7 (``route-7.rst``) routed its last corner spacings away in
+route run 6's clone, and ``partial-route-1.rst`` holds the trials that found why routing a
 change around the other nets' wires diverged in route run 5.
 
 Beside the runs, these records hold checks of the project's own scripts:

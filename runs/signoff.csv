@@ -26,7 +26,7 @@ upolu_brx_1_1,power_mw,78.4494
 upolu_brx_1_1,setup_slack_ns,0.010596
 upolu_brx_1_1,synth_cells,52596
 upolu_brx_1_1,timed_endpoints,26158
-upolu_brx_1_1,wire_length_um,280456
+upolu_brx_1_1,wire_length_um,280457
 upolu_brx_leakage,bench_throughput_pct,100
 upolu_brx_leakage,cell_area_um2,8218.24
 upolu_brx_leakage,core_area_um2,17008.5

@@ -9,9 +9,9 @@ replaying the preamble from a 256-slot burst buffer in six
 A four-phase register port on its own 250 MHz clock sets the training and
 reads status and counters.
 
-<img src="runs/upolu_brx_release_1_1.png" alt="Release 1.1 layout, route run 6" width="600">
+<img src="runs/upolu_brx_release_1_1.png" alt="Release 1.1 layout, route run 7" width="600">
 
-The picture is the GDS of the release 1.1 database of route run 6: the six
+The picture is the GDS of the release 1.1 database of route run 7: the six
 SRAMs in mirrored pairs on the south edge, samples and soft values on the
 north edge, the register port and scan on the south edge. Release 1.1 is
 release 1.0's recovered database with 50 cells added beside the counters.
@@ -20,19 +20,16 @@ run 5.
 
 ## Status
 
-**Release 1.1: not signed off.** Route run 6, the clean run of `make
-signoff` from a fresh clone, built release 1.1's database, and its last
-`signoff run` passes 28 of its 29 checks, among them `frozen` (no start
-cell moved, 50 cells added, 200 nets rerouted, each named), `equiv` and
-`rtl` against the patched RTL, `gatesim`, `drc`, `lvs`, `mutants` and
-`goals`. It fails `routing` on 5 corner spacings between nets that the
-counter ECO rerouted and their neighbours, away from the change
-(`runs/route-6.rst`). The ECO's route holds every other net as special
-wires, to which OpenROAD's router keeps no corner spacing, and its own
-check of the copied wires looks only near the change. Two more rounds fed
-with the sign-off's own markers took the count from 11 to 5; no release
-run was made. The scan flush and the target report pass on the new
-database.
+**Release 1.1: SIGNOFF PASS** (29 checks) on route run 7's database at
+commit 5d7b469, among them `frozen` (no start cell moved, 50 cells added,
+8 resized by Vt, 203 nets rerouted, each named), `equiv` and `rtl`
+against the patched RTL, `routing`, `drc`, `lvs`, `gatesim`, `mutants` and
+`goals`. The scan flush and the target report pass on it. Route run 7
+(`runs/route-7.rst`) ran in route run 6's clone, whose release 1.0
+databases were built from a fresh clone, and its ECO's last two rounds
+ran by hand with the committed stage's steps on route run 6's stage
+state, so a fresh `make eco-1-1` does not write this database (see
+Closed and open).
 
 Release 1.1 makes OVERFLOWS and ERRORS saturate at 0xFFFF instead of
 wrapping (interface, Registers). It is a functional ECO on release 1.0's
@@ -49,13 +46,13 @@ under `--release`. Route run 6 rebuilt both from the same files and they
 pass again (28 and 29 checks); its figures differ slightly from route run
 5's (`runs/repeat-1.rst`).
 
-| Target | Required | Release 1.1, route run 6 | Source |
+| Target | Required | Release 1.1, route run 7 | Source |
 |---|---|---|---|
-| Compute clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +10.6 ps | sign-off, commit d14db13 |
+| Compute clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +10.6 ps | sign-off, commit 5d7b469 |
 | Hold | 8 ps uncertainty, at FF | +4.6 ps, both modes | sign-off |
 | Scan shift | 100 MHz | +677 ps setup; shift flush of all nine chains passes | sign-off and `make scan-flush` |
 | Counter change | OVERFLOWS and ERRORS saturate; BURSTS and BLOCKS wrap | the patched bench passes, counters run included | sign-off `bench`, `gatesim` |
-| ECO | only the change's cells and nets | no start cell moved, 50 cells added, 8 resized by Vt, 200 nets rerouted (117 for the logic, 83 released) | sign-off `frozen` and `goals` |
+| ECO | only the change's cells and nets | no start cell moved, 50 cells added, 8 resized by Vt, 203 nets rerouted (117 for the logic, 86 released) | sign-off `frozen` and `goals` |
 | Equivalence | the netlist equal to the patched RTL and its synthesis | `rtl` 7 of 7, `equiv` 6 of 6 | sign-off |
 | Outline | die 188.514 x 96.660 um | unchanged (18,221.8 um2) | sign-off `goals` |
 | Density per third | at most 60% | 58.3%, 57.9%, 57.5% | `make eco-1-1-targets` |
@@ -63,7 +60,7 @@ pass again (28 and 29 checks); its figures differ slightly from route run
 | Vt mix | SLVT at most 25%, RVT at least 30% | LVT 18.41%, RVT 81.33%, SLVT 0.26% of 59,442 cells | `make eco-1-1-targets` |
 | Power | reported | 78.45 mW on the workload, 0.80 mW of it leakage | sign-off |
 | Slew, capacitance, fanout | Liberty's limits | no pin over a limit | sign-off |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass; **`routing` fails on 5 corner spacings (M2 2, M3 3)** | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | `drc`, `lvs` and `routing` pass | sign-off |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 90% and 95% | sign-off |
 
 Release 1.0's figures, rebuilt in route run 6 from the files of commit
@@ -71,23 +68,21 @@ cf2ff3f: setup +25.2 ps closed and +10.0 ps recovered, hold +2.3 and
 +4.4 ps, IR drop 1.72% and 1.71%, workload power 79.45 and 78.45 mW, RVT
 81.33% after recovery; route run 5's are in `runs/route-5.rst`. Both
 release 1.0 configurations passed `signoff run --release` on route run
-6's build (29 and 30 checks). The figures above come from route run 6's
-last sign-off of the release 1.1 database, at commit d14db13;
-`runs/signoff.csv` holds route run 6's recorded figures, and
-`runs/runs.rst` lists every run.
+6's build (29 and 30 checks). The figures above come from route run 7's
+sign-off of the release 1.1 database at commit 5d7b469 (its recorded
+figures are in `runs/signoff.csv`); `runs/runs.rst` lists every run.
 
 ### Closed and open
 
 Closed for release 1.1: the review of the change (findings C1 to C11 in the
 review table); the RTL, model and bench patches, with the counters run;
-the counter ECO's logic, placement and timing, with no start cell moved
-and every net but the named ones on its wires (its routing is open, see
-below); the cause of route run 5's partial-route
-divergence (`runs/partial-route-1.rst`); the hand-off models, early and
-late at each corner, none optimistic against the block (`runs/views-3.rst`);
-the reasons why the five surviving mutants cannot be killed (specification,
-Test); which step of the flow does not repeat and what moves between
-rebuilds (`runs/repeat-1.rst`).
+the counter ECO, with no start cell moved and every net but the named
+ones on its wires, signed off (route run 7); the cause of route run 5's
+partial-route divergence (`runs/partial-route-1.rst`); the hand-off
+models, early and late at each corner, none optimistic against the block
+(`runs/views-3.rst`); the reasons why the five surviving mutants cannot
+be killed (specification, Test); which step of the flow does not repeat
+and what moves between rebuilds (`runs/repeat-1.rst`).
 
 Closed for release 1.0: the specification, interface and review table; the
 Murphi models; the reference model; the RTL, with the two register pairs
@@ -100,23 +95,25 @@ views; the scan flush of every database; the four-state reset check.
 
 Open, and weaknesses found:
 
-- Release 1.1 is not signed off: `routing` finds 5 corner spacings
-  between nets that the counter ECO rerouted and their neighbours. The
-  ECO's route holds all other nets as special wires, and OpenROAD's router
-  keeps the LEF's spacing to them but not the corner spacing rule. The
-  stage's check of the copied wires covers only a box around the change
-  (a whole-die check took more memory than the machine has), so markers
-  on long released nets outside it are left. Each round fed with the
-  sign-off's markers halved them (11, then 5). A check of each released
-  net's own box, or a final route of the rerouted nets with their
-  neighbours regular, would be the next attempt.
-- Route run 6's ECO ran partly by hand while its check was changed, and
-  its last two rounds took their markers from the sign-off's routing
-  report (`runs/route-6.rst`). A fresh `make eco-1-1` runs the committed
-  stage from the start and can release other nets than the 83 that the
-  configuration names, and `frozen` then fails until they are named.
-- The counter ECO released 90 held nets to route the 117 of the logic,
-  among them three leaf nets and two delay nets of the register tree.
+- Release 1.1's database is not what a fresh `make eco-1-1` writes. The
+  stage's first version left corner spacings that the sign-off found;
+  route run 7's rounds that released every held net a marker named did
+  not converge (1 to 25 new markers a round for 13 rounds), and the
+  keep-out rule that cleared them ran its two rounds by hand on route run
+  6's stage state (`runs/route-7.rst`). A fresh run of the stage applies
+  the keep-out rule from its first round and can release other nets than
+  the 86 that the configuration names; `frozen` then fails until they are
+  named.
+- OpenROAD's router keeps no corner spacing to the special wires that the
+  ECO's scratch route holds the other nets as, so the stage finds those
+  markers with its own check and routes again; the cause inside the
+  router was not found.
+- `signoff run --release` for release 1.1 and `make signoff` from a fresh
+  clone for all three configurations were not run on route run 7's
+  database; release 1.0's release runs are route run 6's.
+- The counter ECO released 93 held nets to route the 117 of the logic,
+  among them three leaf nets and two delay nets of the register tree and
+  one leaf net of the divided training clock.
 - The closing ECO's route branch still routes the whole die again, about
   50 to 87 minutes. Its partial route diverged because the stage's session
   had extracted the database (`runs/partial-route-1.rst`); a partial route
