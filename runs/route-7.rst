@@ -63,7 +63,13 @@ What ran
    58.3, 57.9 and 57.5%).
 8. The configuration was brought to the 86 released nets (commit
    5d7b469) and ``signoff run signoff/upolu_brx_1_1.toml --record`` ran
-   on the new database.
+   on the new database: SIGNOFF PASS, 29 checks, among them ``routing``,
+   ``drc``, ``frozen`` (cells_moved 0, cells_added 50, cells_resized 8,
+   nets_rerouted 203), ``equiv``, ``rtl``, ``gatesim`` and ``mutants``
+   (90% and 95%). Setup +10.6 ps at SS, hold +4.6 ps at FF, IR drop
+   1.71%, workload power 78.45 mW, wire length 280,457 um.
+9. ``signoff run signoff/upolu_brx_1_1.toml --release``, in a folder of
+   its own after the recorded run: SIGNOFF PASS, 30 checks.
 
 What it means
 -------------

@@ -24,7 +24,8 @@ run 5.
 commit 5d7b469, among them `frozen` (no start cell moved, 50 cells added,
 8 resized by Vt, 203 nets rerouted, each named), `equiv` and `rtl`
 against the patched RTL, `routing`, `drc`, `lvs`, `gatesim`, `mutants` and
-`goals`. The scan flush and the target report pass on it. Route run 7
+`goals`, and `signoff run --release` passes too (30 checks). The scan
+flush and the target report pass on it. Route run 7
 (`runs/route-7.rst`) ran in route run 6's clone, whose release 1.0
 databases were built from a fresh clone, and its ECO's last two rounds
 ran by hand with the committed stage's steps on route run 6's stage
@@ -108,9 +109,10 @@ Open, and weaknesses found:
   ECO's scratch route holds the other nets as, so the stage finds those
   markers with its own check and routes again; the cause inside the
   router was not found.
-- `signoff run --release` for release 1.1 and `make signoff` from a fresh
-  clone for all three configurations were not run on route run 7's
-  database; release 1.0's release runs are route run 6's.
+- `make signoff` from a fresh clone for all three configurations was not
+  run for route run 7: release 1.0's databases, sign-offs and release runs
+  are route run 6's, and release 1.1's sign-off and release run are route
+  run 7's, on the database described above.
 - The counter ECO released 93 held nets to route the 117 of the logic,
   among them three leaf nets and two delay nets of the register tree and
   one leaf net of the divided training clock.
