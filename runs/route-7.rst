@@ -71,6 +71,15 @@ What ran
 9. ``signoff run signoff/upolu_brx_1_1.toml --release``, in a folder of
    its own after the recorded run: SIGNOFF PASS, 30 checks.
 
+10. A repeat of the stage: ``make eco-1-1`` at commit ffbba5c, with the
+    keep-out rule from its first round, in a fresh clone whose ``build/``
+    held copies of route run 6's closed and recovered databases. Its
+    rounds one to five left 25, 19, 10, 5 and 4 new markers, and rounds
+    seven to nine 2, 1 and 3 (the sixth round's count was not kept). It
+    had not converged after nine rounds when the
+    machine was shut down and the run ended; which nets it released was
+    not kept.
+
 What it means
 -------------
 
@@ -78,3 +87,6 @@ The release 1.1 database comes from route run 6's stage history and two
 rounds of the new rule run by hand, so it is not what a fresh ``make
 eco-1-1`` writes: that reruns the stage with the new rule from the start
 and can release other nets than the 86 that the configuration names.
+The repeat in item 10 shows that a fresh run of the stage, from the same
+start, does not converge as quickly as the two hand-run rounds did, and
+that it was not seen to converge.
