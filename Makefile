@@ -3,6 +3,10 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := place
+# A step that fails leaves no output that a later make could take as done:
+# in route run 8 the counter ECO's route failed after its last round, and the
+# target report then extracted and timed the spliced database that it left
+.DELETE_ON_ERROR:
 
 DESIGN := upolu_brx
 BUILD := build/$(DESIGN)

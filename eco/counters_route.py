@@ -256,11 +256,16 @@ def route_attempt(iterations):
     print(f"ECO: {markers} markers after {iterations} passes", flush=True)
     if markers:
         blocking = set()
+        unsettled = set()
         for kind, names, place in route_markers(f"{out}/reports/8_2_route_drc.rpt"):
             blocking |= {name for name in names
                          if name not in changed
                          and block.findNet(name).getSigType() not in ("POWER", "GROUND")}
-            # A keep-out that a routed net cannot pass releases its held net
+            # A keep-out that a routed net cannot pass releases its held net,
+            # or, where the kept net is a routed one held on its last wires,
+            # routes that net again: in route run 8 a kept routed net stayed
+            # on its wires, and the same corner spacing came back for nine
+            # rounds
             layer, box = marker_box(place, block.getDbUnitsPerMicron())
             for keepout in list(keepouts):
                 grow = KEEPOUT_GROW[keepout["layer"]] + 1
@@ -268,14 +273,22 @@ def route_attempt(iterations):
                 if (keepout["layer"] == layer and box[0] <= x2 + grow and box[2] >= x1 - grow
                         and box[1] <= y2 + grow and box[3] >= y1 - grow):
                     print(f"ECO: the keep-out at {keepout['held']} blocks the route", flush=True)
-                    blocking.add(keepout["held"])
+                    if keepout["held"] in settled:
+                        unsettled.add(keepout["held"])
+                    else:
+                        blocking.add(keepout["held"])
                     keepouts.remove(keepout)
         save_routes("8_2_keepouts.json", keepouts)
+        if unsettled:
+            for name in sorted(unsettled):
+                print(f"ECO: {name} is routed again with the net that its keep-out blocked", flush=True)
+            save_routes("8_2_settled.json", {name: statements for name, statements in settled.items()
+                                             if name not in unsettled})
         with open(f"{out}/8_2_released.txt", "a") as names:
             for name in sorted(blocking):
                 print(f"ECO: {name} blocks the route and is released", flush=True)
                 names.write(name + "\n")
-        sys.exit(3 if blocking else 4)
+        sys.exit(3 if blocking or unsettled else 4)
     for name in changed - set(settled):
         if block.findNet(name).getWire() is None:
             sys.exit(f"ECO: FAIL {name} has no wire after the route")
@@ -325,7 +338,7 @@ def route_and_check(start_odb, fresh=True):
     an earlier run.
     """
     for name in ("8_2_released.txt", "8_2_settled.json", "8_2_routes.json", "8_2_keepouts.json",
-                 "8_4_check_tiles_start.json"):
+                 "8_2_tried.json", "8_4_check_tiles_start.json"):
         if fresh and os.path.exists(f"{out}/{name}"):
             os.remove(f"{out}/{name}")
     for round_number in range(1, ROUNDS + 1):
@@ -340,6 +353,11 @@ def route_and_check(start_odb, fresh=True):
         else:
             print(f"ECO: clean after {round_number} rounds", flush=True)
             return
+    # The spliced database of a round that was not clean must not stand as
+    # the stage's result
+    for name in ("8_3_splice.odb", "8_3_splice.def"):
+        if os.path.exists(f"{out}/{name}"):
+            os.remove(f"{out}/{name}")
     sys.exit(f"ECO: FAIL markers around the routed nets after {ROUNDS} rounds")
 
 
@@ -484,8 +502,11 @@ def check(start_odb):
     print(f"ECO: {len(new)} markers around the routed nets that the start does not have", flush=True)
     blocking = set()
     reroute = set()
+    # Every pair whose keep-out was tried is kept in a file of its own,
+    # since a keep-out that blocked a route is dropped from the keep-outs
     keepouts = load_routes("8_2_keepouts.json") or []
-    kept = {(keepout["held"], keepout["routed"]) for keepout in keepouts}
+    tried = load_routes("8_2_tried.json") or []
+    kept = {(held, routed) for held, routed in tried}
     block = design.getBlock()
     units = block.getDbUnitsPerMicron()
     lengths = {name: block.findNet(name).getWire().getLength() if block.findNet(name).getWire() else 0
@@ -503,6 +524,7 @@ def check(start_odb):
                 layer, place = marker_box(box, units)
                 keepouts.append({"layer": layer, "box": place, "held": kept_net, "routed": moved})
                 kept.add((kept_net, moved))
+                tried.append([kept_net, moved])
                 if moved in held:
                     blocking.add(moved)
                 else:
@@ -513,6 +535,7 @@ def check(start_odb):
             blocking |= held
             reroute |= routed
     save_routes("8_2_keepouts.json", keepouts)
+    save_routes("8_2_tried.json", tried)
     if blocking or reroute:
         with open(f"{out}/8_2_released.txt", "a") as names:
             for name in sorted(blocking):
