@@ -16,6 +16,7 @@ route run 3        sign-off    +6.5         0.0          -2.1        0          
 route run 4        sign-off    +1.9         0.0          +5.9        0           0           8,210 (58.7%)     4
 route run 5        sign-off    +25.6        0.0          +3.3        0           0           8,218 (58.7%)     4
 route run 6        sign-off    +25.2        0.0          +2.3        0           0           8,218 (58.7%)     4
+route run 8        sign-off    +25.2        0.0          +2.3        0           0           8,218 (58.7%)     4
 =================  ==========  ===========  ===========  ==========  ==========  ==========  ================  =====
 
 Placement runs give hold with ideal clocks, before any hold repair. Route
@@ -31,7 +32,9 @@ clone; route run 5 is the first with the frozen core and the middle-third
 blockage (``density-1.rst``), and release 1.0. Route run 6
 (``route-6.rst``) rebuilt release 1.0 from the same files and built
 release 1.1 on it; why its figures differ from route run 5's is in
-``repeat-1.rst``. The leakage recovery ran on
+``repeat-1.rst``. Route run 8 (``route-8.rst``) rebuilt release 1.0 in a
+fresh clone with route run 6's figures, and its counter ECO stage failed
+after 16 rounds. The leakage recovery ran on
 route run 2 (``eco-1.rst``), route run 4 (``eco-2.rst``) and route run 5
 (``eco-3.rst``):
 
@@ -42,8 +45,10 @@ leakage ECO 1      route run 2     80.28%       0.24%        +10.2       +6.8
 leakage ECO 2      route run 4     70.51%       0.19%        +1.9        +6.5
 leakage ECO 3      route run 5     81.26%       0.25%        +10.5       +4.3
 leakage ECO 4      route run 6     81.33%       0.25%        +10.0       +4.4
+leakage ECO 5      route run 8     81.33%       0.25%        +10.0       +4.4
 counter ECO 1      route run 6     81.33%       0.26%        +10.6       +4.6
 counter ECO 2      route run 7     81.33%       0.26%        +10.6       +4.6
+counter ECO 3      route run 8     not run      not run      not run     not run
 =================  ==============  ===========  ===========  ==========  ==========
 
 The RTL comparison runs are in ``rtl-1.rst`` and the clock tree diagnosis

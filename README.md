@@ -45,7 +45,11 @@ RTL with a `frozen` table whose start is the recovered database.
 PASS on the closed (28 checks) and recovered (29) databases, and again
 under `--release`. Route run 6 rebuilt both from the same files and they
 pass again (28 and 29 checks); its figures differ slightly from route run
-5's (`runs/repeat-1.rst`).
+5's (`runs/repeat-1.rst`). Route run 8, `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone at commit 68d7f6a, rebuilt both
+with route run 6's figures in every recorded row and passed them again
+(28 and 29 checks), but its counter ECO stage failed after 16 rounds, so
+that run did not sign off release 1.1 (`runs/route-8.rst`).
 
 | Target | Required | Release 1.1, route run 7 | Source |
 |---|---|---|---|
@@ -101,18 +105,24 @@ Open, and weaknesses found:
   route run 7's rounds that released every held net a marker named did
   not converge (1 to 25 new markers a round for 13 rounds), and the
   keep-out rule that cleared them ran its two rounds by hand on route run
-  6's stage state (`runs/route-7.rst`). A fresh run of the stage applies
-  the keep-out rule from its first round and can release other nets than
-  the 86 that the configuration names; `frozen` then fails until they are
-  named.
+  6's stage state (`runs/route-7.rst`). Run fresh with the keep-out rule
+  from its first round, the stage failed in route run 8 after 16 rounds
+  (25 new markers down to one, the same corner spacing between two routed
+  nets in the last six), since a keep-out that blocked a route released
+  a routed net that then stayed on its wires. Commit 69b8584 routes such a
+  net again and falls back to routing both nets of a pair tried before;
+  no finished run of the stage at that commit is on record. A fresh run
+  can also release other nets than the 86 that the configuration names,
+  and `frozen` then fails until they are named.
 - OpenROAD's router keeps no corner spacing to the special wires that the
   ECO's scratch route holds the other nets as, so the stage finds those
   markers with its own check and routes again; the cause inside the
   router was not found.
-- `make signoff` from a fresh clone for all three configurations was not
-  run for route run 7: release 1.0's databases, sign-offs and release runs
-  are route run 6's, and release 1.1's sign-off and release run are route
-  run 7's, on the database described above.
+- `make signoff` from a fresh clone has not passed for all three
+  configurations: in route run 8 it passed release 1.0's two and failed
+  release 1.1's for want of the ECO's database. Release 1.1's sign-off and
+  release run are route run 7's, on the database described above, and
+  `signoff run --release` was not run on route run 8's databases.
 - The counter ECO released 93 held nets to route the 117 of the logic,
   among them three leaf nets and two delay nets of the register tree and
   one leaf net of the divided training clock.
@@ -150,8 +160,8 @@ release 1.1 copy's model self-tests and `signoff run
 signoff/upolu_brx_1_1.toml --only lock,design,bench`, the flow through
 global placement with its constraint and floorplan checks (`make
 ci-flow`), and `signoff run --early` on the placed database. It takes about
-15 minutes on 8 threads (1,030 s in a clean clone with an empty home at
-commit 35bc1dc; later commits change only documents).
+20 minutes on 8 threads (1,240 s in a clean clone with an empty home at
+commit 68d7f6a).
 
 Other targets:
 
