@@ -34,24 +34,13 @@ except = [
     "_08623_", "_08624_", "_08625_", "_08626_", "_08627_", "_08628_", "_08629_",
     "_08630_", "_08631_", "_08632_", "_08633_", "_08634_", "_08635_", "_08636_",
     "_09894_", "_09895_", "_36499_", "_36535_",
-    "_02500_", "_02612_", "_02707_", "_02714_", "_02717_", "_02720_", "_03116_", "_03382_",
-    "_03690_", "_03708_", "_03815_", "_04130_", "_07808_", "_31515_", "_32310_",
-    "_32901_", "_33140_", "_34962_", "_34985_", "_35789_", "_36474_", "_36475_",
-    "_36478_", "_36480_", "_36484_", "_36502_", "_36507_", "_36512_", "_36515_",
-    "_36517_", "_36519_", "_36520_", "_36521_", "_36524_", "_36530_", "_36537_",
-    "_36539_", "_36560_", "_36618_", "_36719_", "_37942_", "_37968_", "_37986_",
-    "_37990_", "_38018_", "_38060_", "_38067_", "_38254_", "_38482_", "_38541_", "_39177_",
-    "_39218_", "_39235_", "_39239_", "_40628_", "_41724_", "_41794_", "_41852_", "_41871_",
-    "_41894_", "_41895_", "_41918_", "_41919_", "_41921_", "_44501_", "_44511_",
-    "_48683_", "clknet_leaf_41_u_datapath.estimator.divider.training_clk",
-    "clknet_leaf_63_clk_regs", "clknet_leaf_64_clk_regs", "clknet_leaf_65_clk_regs",
-    "delaynet_1_clk", "delaynet_3_clk", "net8168", "net8315", "net8474", "net8567",
-    "net8620", "net8735", "net8739", "u_buffer.input_data\\[68\\]",
-    "u_buffer.input_data\\[72\\]", "u_buffer.input_data\\[79\\]",
-    "u_buffer.input_data\\[81\\]", "u_buffer.input_data\\[85\\]",
-    "u_buffer.u_control.candidate\\[4\\]",
+    "_02500_", "_03098_", "_03690_", "_32901_", "_35789_", "_36475_", "_36486_",
+    "_36507_", "_36512_", "_36517_", "_36518_", "_36524_", "_36526_", "_36530_",
+    "_36537_", "_37986_", "_38000_", "_38060_", "_38369_", "_39177_", "_39188_",
+    "_39218_", "_39235_", "_41724_", "_41775_", "_41850_", "_41852_", "_41860_",
+    "_41918_", "clknet_leaf_65_clk_regs", "net8620",
 ]
-reason = "the new cells (eco_*) and their nets are added; the first 67 named nets are the counters' sums, inverted counts, event flops' outputs and inverted resets, which the new cells load and which are routed again, and the other 86 are nets that the ECO released in route runs 6 and 7, because their wires blocked its route or broke a corner spacing rule beside it, and routed again with them (release 1.1 counter ECO document)"
+reason = "the new cells (eco_*) and their nets are added; the first 67 named nets are the counters' sums, inverted counts, event flops' outputs and inverted resets, which the new cells load and which are routed again, and the other 31 are nets that the ECO released in route run 8, because their wires blocked its route or broke a corner spacing rule beside it, and routed again with them (release 1.1 counter ECO document)"
 
 [[mode]]
 name = "func"
@@ -178,7 +167,8 @@ min = 17008.0
 max = 17009.0
 
 # Counter ECO, as derived in the release 1.1 counter ECO document: 50 cells,
-# and 117 nets for the logic with the 86 that route runs 6 and 7 released
+# and 117 nets for the logic with the 31 released nets whose wires changed in
+# route run 8
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -189,4 +179,4 @@ max = 50
 
 [[goal]]
 figure = "nets_rerouted"
-max = 203
+max = 148
