@@ -65,6 +65,13 @@ file of its own, so a pair met again falls back to routing both nets
 again; the route step removes its spliced database when it fails; and the
 Makefile deletes the output of any failed step (``.DELETE_ON_ERROR``).
 
-``make eco-1-1`` at 69b8584 was started in the same clone, on route run
-8's recovered database, and had not finished when this record was
-written: its outcome is not known here.
+``make eco-1-1`` at 69b8584 then ran in the same clone, on route run 8's
+recovered database, whose inputs had not changed. It was clean after six
+rounds (25, 19, 11, 4, 2 and 0 new markers; the first round's blocked
+keep-out routed ``_32901_`` again) and took 1,769 s (29.5 minutes) for the
+whole stage, against about 87 minutes for a whole-die route. It routed
+150 nets, the 117 of the logic and 33 released ones, two of which came
+back on their old wires; 60,361 nets kept the start's wires. Eight Vt
+swaps took setup at SS from 5.2 to 10.5 ps; hold at FF is 4.4 ps. The
+release 1.1 configuration was brought to the 31 released nets whose wires
+changed (commit b4e5e89), and its sign-off was started on this database.
