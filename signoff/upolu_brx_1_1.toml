@@ -37,10 +37,10 @@ except = [
     "_02500_", "_03098_", "_03690_", "_32901_", "_35789_", "_36475_", "_36486_",
     "_36507_", "_36512_", "_36517_", "_36518_", "_36524_", "_36526_", "_36530_",
     "_36537_", "_37986_", "_38000_", "_38060_", "_38369_", "_39177_", "_39188_",
-    "_39218_", "_39235_", "_41724_", "_41775_", "_41850_", "_41852_", "_41860_",
+    "_39218_", "_39235_", "_41724_", "_41850_", "_41852_", "_41860_",
     "_41918_", "clknet_leaf_65_clk_regs", "net8620",
 ]
-reason = "the new cells (eco_*) and their nets are added; the first 67 named nets are the counters' sums, inverted counts, event flops' outputs and inverted resets, which the new cells load and which are routed again, and the other 31 are nets that the ECO released in route run 8, because their wires blocked its route or broke a corner spacing rule beside it, and routed again with them (release 1.1 counter ECO document)"
+reason = "the new cells (eco_*) and their nets are added; the first 67 named nets are the counters' sums, inverted counts, event flops' outputs and inverted resets, which the new cells load and which are routed again, and the other 30 are nets that the ECO released in route run 8, because their wires blocked its route or broke a corner spacing rule beside it, and routed again with them (release 1.1 counter ECO document)"
 
 [[mode]]
 name = "func"
@@ -167,7 +167,7 @@ min = 17008.0
 max = 17009.0
 
 # Counter ECO, as derived in the release 1.1 counter ECO document: 50 cells,
-# and 117 nets for the logic with the 31 released nets whose wires changed in
+# and 117 nets for the logic with the 30 released nets whose wires changed in
 # route run 8
 [[goal]]
 figure = "cells_moved"
@@ -179,4 +179,4 @@ max = 50
 
 [[goal]]
 figure = "nets_rerouted"
-max = 148
+max = 147
