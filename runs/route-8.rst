@@ -73,5 +73,8 @@ whole stage, against about 87 minutes for a whole-die route. It routed
 150 nets, the 117 of the logic and 33 released ones, two of which came
 back on their old wires; 60,361 nets kept the start's wires. Eight Vt
 swaps took setup at SS from 5.2 to 10.5 ps; hold at FF is 4.4 ps. The
-release 1.1 configuration was brought to the 31 released nets whose wires
-changed (commit b4e5e89), and its sign-off was started on this database.
+release 1.1 configuration was brought to the 31 released nets whose DEF
+text changed (commit b4e5e89); its first sign-off run found that
+``_41775_`` matched no change in the ``frozen`` check and was stopped, and
+the configuration now names 30 released nets and allows 147 rerouted
+nets (commit c59d851).
