@@ -19,14 +19,14 @@ upolu_brx_1_1,core_area_um2,17008.5
 upolu_brx_1_1,die_area_um2,18221.8
 upolu_brx_1_1,excepted_endpoints,312
 upolu_brx_1_1,exceptions,18
-upolu_brx_1_1,hold_slack_ns,0.004602
+upolu_brx_1_1,hold_slack_ns,0.005309
 upolu_brx_1_1,max_delays_ns,4.941
 upolu_brx_1_1,period_ns,0.941
-upolu_brx_1_1,power_mw,78.4494
-upolu_brx_1_1,setup_slack_ns,0.010596
+upolu_brx_1_1,power_mw,78.4485
+upolu_brx_1_1,setup_slack_ns,0.010509
 upolu_brx_1_1,synth_cells,52596
 upolu_brx_1_1,timed_endpoints,26158
-upolu_brx_1_1,wire_length_um,280457
+upolu_brx_1_1,wire_length_um,280446
 upolu_brx_leakage,bench_throughput_pct,100
 upolu_brx_leakage,cell_area_um2,8218.24
 upolu_brx_leakage,core_area_um2,17008.5
