@@ -78,3 +78,11 @@ text changed (commit b4e5e89); its first sign-off run found that
 ``_41775_`` matched no change in the ``frozen`` check and was stopped, and
 the configuration now names 30 released nets and allows 147 rerouted
 nets (commit c59d851).
+
+``signoff run signoff/upolu_brx_1_1.toml --record`` at c59d851 on that
+database: SIGNOFF PASS, 29 checks, among them ``frozen`` (cells_moved 0,
+cells_added 50, cells_resized 8, nets_rerouted 147), ``routing``,
+``drc``, ``equiv``, ``rtl``, ``gatesim`` and ``mutants``. Setup +10.5 ps
+at SS, hold +5.3 ps at FF, IR drop 1.71%, workload power 78.45 mW, wire
+length 280,446 um. The scan flush and target report were not run on this
+database.
