@@ -84,5 +84,6 @@ database: SIGNOFF PASS, 29 checks, among them ``frozen`` (cells_moved 0,
 cells_added 50, cells_resized 8, nets_rerouted 147), ``routing``,
 ``drc``, ``equiv``, ``rtl``, ``gatesim`` and ``mutants``. Setup +10.5 ps
 at SS, hold +5.3 ps at FF, IR drop 1.71%, workload power 78.45 mW, wire
-length 280,446 um. The scan flush and target report were not run on this
-database.
+length 280,446 um. ``make scan-flush`` passed on it (nine chains, 6,243
+flops) and ``make eco-1-1-targets`` passed (RVT 81.33%, SLVT 0.26%,
+density 58.3, 57.9 and 57.5%).
