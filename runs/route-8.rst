@@ -87,3 +87,6 @@ at SS, hold +5.3 ps at FF, IR drop 1.71%, workload power 78.45 mW, wire
 length 280,446 um. ``make scan-flush`` passed on it (nine chains, 6,243
 flops) and ``make eco-1-1-targets`` passed (RVT 81.33%, SLVT 0.26%,
 density 58.3, 57.9 and 57.5%).
+
+``signoff run signoff/upolu_brx_1_1.toml --release`` at c59d851, in a folder
+of its own after the recorded run: SIGNOFF PASS, 30 checks.

@@ -27,8 +27,8 @@ run 8's database, signed off with `--record` at commit c59d851: release
 clean after six rounds in 29.5 minutes, with no start cell moved, 50
 cells added, 8 resized by Vt and 147 nets rerouted (117 for the logic, 30
 released); setup +10.5 ps at SS, hold +5.3 ps at FF, IR drop 1.71%,
-78.45 mW, 280,446 um of wire (`runs/route-8.rst`). `signoff run
---release` on this release 1.1 database was not run, and the table and
+78.45 mW, 280,446 um of wire (`runs/route-8.rst`); `signoff run
+--release` passes on it too (30 checks). The table and
 picture below are still route run 7's.
 
 **Release 1.1: SIGNOFF PASS** (29 checks) on route run 7's database at
