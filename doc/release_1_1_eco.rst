@@ -79,13 +79,15 @@ New nets inside the saturate logic          18
 
 These 117 nets are routed again. The route also needs some held nets out
 of the way, and each such net is released, routed again with them and
-listed by the stage (see Routing). In route runs 6 and 7 the ECO
-released 93 nets, of which seven came back on their own wires, so 203 nets
-changed their wires: the 117 of the logic and 86 released. Among the
-released are three leaf nets of the register tree
-(``clknet_leaf_63_clk_regs`` to ``clknet_leaf_65_clk_regs``) and two of
-its delay nets, whose buffers and sinks stay as they were. The sign-off
-configuration names the 86 and allows 203 rerouted nets.
+listed by the stage (see Routing). In route run 8 the ECO released 33
+nets, of which three came back on their own wires, so 147 nets changed
+their wires: the 117 of the logic and 30 released. The sign-off
+configuration names the 30 and allows 147 rerouted nets. In route runs 6
+and 7, on a start database with the same wires, the ECO's earlier rounds
+released 93 nets, 86 of them with new wires (203 in all). Among route run
+8's 30 is one leaf net of the register tree (``clknet_leaf_65_clk_regs``),
+whose buffer and sinks stay as they were; route runs 6 and 7 released
+three leaf nets and two of the tree's delay nets.
 
 Which nets are released depends on the wires of the start database, which
 differ between rebuilds (see the repeatability notes in the developers'
@@ -182,19 +184,22 @@ ERRORS and OVERFLOWS (two repair buffers to SLVT, a hold buffer from RVT
 to LVT and an ``OR3x1`` to SLVT) and five repair buffers to LVT on FFE
 paths. Hold stayed at 4.6 ps at FF.
 
-In route run 6 the route took three rounds over all its nets in the
-stage (about 50 minutes at eight threads beside two sign-off runs), and
-four more rounds, holding the clean nets, after the check was changed
-(22 minutes), and three rounds fed with the sign-off's markers (15
-minutes), against 73 to 87 minutes for routing the whole die again in
-the closing ECO's route branch (route run 6 record).
+In route run 8 the whole stage, from the patch to the GDS, took 1,769 s
+(29.5 minutes) at eight threads: six rounds of the route (25, 19, 11, 4, 2
+and 0 new markers), the comparison, the extraction and the Vt step, which
+swapped eight cells and took setup at SS from 5.2 to 10.5 ps, with hold at
+4.4 ps at FF. Routing the whole die again in the closing ECO's route
+branch took 73 to 87 minutes (route run 6 record), before its own
+extraction and timing.
 
-In route run 7 the stage's rounds with the grid check but without the
-keep-outs ran for about 65 minutes and failed after eight rounds (25 to
-1 new markers a round); the two rounds with the keep-out rule, from route
-run 6's last state, took about eight minutes each (route run 7 record).
-The Vt step then swapped eight cells and took setup at SS from 4.6 to
-10.6 ps, with hold at 4.6 ps at FF.
+Earlier forms of the stage took longer and did not all converge. In route
+run 6 the route took three rounds over all its nets (about 50 minutes at
+eight threads beside two sign-off runs), four more rounds holding the clean
+nets (22 minutes) and three rounds fed with the sign-off's markers by hand
+(15 minutes). In route run 7 the rounds with the grid check but without
+the keep-outs failed after eight rounds (about 65 minutes). In route run
+8, at the commit before the keep-out fix, the stage failed after 16 rounds
+on one pair of nets (route run 8 record).
 
 Running it
 ----------

@@ -48,7 +48,7 @@ leakage ECO 4      route run 6     81.33%       0.25%        +10.0       +4.4
 leakage ECO 5      route run 8     81.33%       0.25%        +10.0       +4.4
 counter ECO 1      route run 6     81.33%       0.26%        +10.6       +4.6
 counter ECO 2      route run 7     81.33%       0.26%        +10.6       +4.6
-counter ECO 3      route run 8     not run      not run      not run     not run
+counter ECO 3      route run 8     81.33%       0.26%        +10.5       +5.3
 =================  ==============  ===========  ===========  ==========  ==========
 
 The RTL comparison runs are in ``rtl-1.rst`` and the clock tree diagnosis
