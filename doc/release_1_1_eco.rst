@@ -91,7 +91,10 @@ three leaf nets and two of the tree's delay nets.
 
 Which nets are released depends on the wires of the start database, which
 differ between rebuilds (see the repeatability notes in the developers'
-guide), and on the order of the route's rounds. A trial of the route's
+guide), and on the order of the route's rounds. ``make eco-1-1-released``
+(``scripts/released_nets.py``) compares the release 1.1 DEF with the start's
+net by net and prints the released nets whose wires changed, in the form
+of the configuration's except list, with the count of rerouted nets. A trial of the route's
 first version on route run 5's database released 14 nets.
 
 Placement

@@ -62,7 +62,7 @@ $(RELEASE_1_1_BUILD)/1_synth.v: $(RELEASE_1_1_BUILD)/synth.stamp $(LIB_DIR)/unpa
 RELEASE_1_1_ECO_ENV := START_ODB=$(ECO_BUILD)/6_final.odb START_SPEF=$(ECO_BUILD)/6_final.spef \
     ECO_DIR=$(RELEASE_1_1_BUILD)
 
-.PHONY: eco-1-1 eco-1-1-targets
+.PHONY: eco-1-1 eco-1-1-targets eco-1-1-released
 
 eco-1-1: $(RELEASE_1_1_BUILD)/6_final.gds
 
@@ -106,6 +106,13 @@ eco-1-1-targets: $(RELEASE_1_1_BUILD)/6_final.odb
 	$(call release_run,targets,ODB=$(RELEASE_1_1_BUILD)/6_final.odb FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb \
 	    REPORT_DIR=$(RELEASE_1_1_BUILD)/reports SPEF_SS=$(RELEASE_1_1_BUILD)/6_final.spef \
 	    SPEF_FF=$(RELEASE_1_1_BUILD)/6_final.spef RECOVERED=1 $(OPENROAD) scripts/report_targets.tcl)
+
+# List the nets that the ECO released and routed again, for the except list
+# of signoff/upolu_brx_1_1.toml: a rebuild whose clock tree stage mirrors
+# differently releases other nets (repeatability record)
+eco-1-1-released: $(RELEASE_1_1_BUILD)/6_final.gds
+	python3 scripts/released_nets.py $(ECO_BUILD)/6_final.def $(RELEASE_1_1_BUILD)/6_final.def \
+	    $(RELEASE_1_1_BUILD)/changed_nets.txt
 
 # Draw the release 1.1 layout for the README
 .PHONY: picture-1-1

@@ -34,13 +34,14 @@ except = [
     "_08623_", "_08624_", "_08625_", "_08626_", "_08627_", "_08628_", "_08629_",
     "_08630_", "_08631_", "_08632_", "_08633_", "_08634_", "_08635_", "_08636_",
     "_09894_", "_09895_", "_36499_", "_36535_",
-    "_02500_", "_03098_", "_03690_", "_32901_", "_35789_", "_36475_", "_36486_",
-    "_36507_", "_36512_", "_36517_", "_36518_", "_36524_", "_36526_", "_36530_",
-    "_36537_", "_37986_", "_38000_", "_38060_", "_38369_", "_39177_", "_39188_",
-    "_39218_", "_39235_", "_41724_", "_41850_", "_41852_", "_41860_",
-    "_41918_", "clknet_leaf_65_clk_regs", "net8620",
+    "_01546_", "_02487_", "_02510_", "_02710_", "_03095_", "_03098_",
+    "_03676_", "_03679_", "_32901_", "_36475_", "_36479_", "_36481_",
+    "_36482_", "_36486_", "_36502_", "_36517_", "_36520_", "_36530_",
+    "_37958_", "_37986_", "_38018_", "_41724_", "_41868_", "_41873_",
+    "_41894_", "_41895_", "clknet_leaf_65_clk_regs", "net12822", "net8619",
+    "u_buffer.input_data\\[68\\]",
 ]
-reason = "the new cells (eco_*) and their nets are added; the first 67 named nets are the counters' sums, inverted counts, event flops' outputs and inverted resets, which the new cells load and which are routed again, and the other 30 are nets that the ECO released in route run 8, because their wires blocked its route or broke a corner spacing rule beside it, and routed again with them (release 1.1 counter ECO document)"
+reason = "the new cells (eco_*) and their nets are added; the first 67 named nets are the counters' sums, inverted counts, event flops' outputs and inverted resets, which the new cells load and which are routed again, and the other 30 are nets that the ECO released in route run 9, because their wires blocked its route or broke a corner spacing rule beside it, and routed again with them; a rebuild whose clock tree stage mirrors differently releases others, which scripts/released_nets.py lists (release 1.1 counter ECO document)"
 
 [[mode]]
 name = "func"
@@ -168,7 +169,7 @@ max = 17009.0
 
 # Counter ECO, as derived in the release 1.1 counter ECO document: 50 cells,
 # and 117 nets for the logic with the 30 released nets whose wires changed in
-# route run 8
+# route run 9
 [[goal]]
 figure = "cells_moved"
 max = 0

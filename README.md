@@ -71,9 +71,11 @@ that run did not sign off release 1.1 (`runs/route-8.rst`).
 | ECO | only the change's cells and nets | no start cell moved, 50 cells added, 8 resized by Vt, 203 nets rerouted (117 for the logic, 86 released) | sign-off `frozen` and `goals` |
 | Equivalence | the netlist equal to the patched RTL and its synthesis | `rtl` 7 of 7, `equiv` 6 of 6 | sign-off |
 | Outline | die 188.514 x 96.660 um | unchanged (18,221.8 um2) | sign-off `goals` |
-| Density per third | at most 60% | 58.3%, 57.9%, 57.5% | `make eco-1-1-targets` |
+| Density per third | at most 60% | 58.3%, 57.9%, 57.5% | `make eco-1-1-released` | the nets that the counter ECO released and routed again, as the except list of `signoff/upolu_brx_1_1.toml` wants them |
+| `make eco-1-1-targets` |
 | Static IR drop | at most 2.5% | 1.71% (VDD) | sign-off |
-| Vt mix | SLVT at most 25%, RVT at least 30% | LVT 18.41%, RVT 81.33%, SLVT 0.26% of 59,442 cells | `make eco-1-1-targets` |
+| Vt mix | SLVT at most 25%, RVT at least 30% | LVT 18.41%, RVT 81.33%, SLVT 0.26% of 59,442 cells | `make eco-1-1-released` | the nets that the counter ECO released and routed again, as the except list of `signoff/upolu_brx_1_1.toml` wants them |
+| `make eco-1-1-targets` |
 | Power | reported | 78.45 mW on the workload, 0.80 mW of it leakage | sign-off |
 | Slew, capacitance, fanout | Liberty's limits | no pin over a limit | sign-off |
 | DRC, LVS | no class of error beyond a stock block's | `drc`, `lvs` and `routing` pass | sign-off |
@@ -197,6 +199,7 @@ Other targets:
 | `make release-1-1` | release 1.0's sources copied to `build/release_1_1` with the release 1.1 patches applied |
 | `make synth-1-1` | the patched RTL synthesized with the same script, `build/upolu_brx_1_1/1_synth.v` |
 | `make eco-1-1` | the counter ECO on the recovered database into `build/upolu_brx_1_1`: database, netlist, SPEF and GDS |
+| `make eco-1-1-released` | the nets that the counter ECO released and routed again, as the except list of `signoff/upolu_brx_1_1.toml` wants them |
 | `make eco-1-1-targets` | the target report of the release 1.1 database, with the RVT floor |
 | `make picture-1-1` | the release 1.1 layout picture in `runs/` |
 | `make signoff` | all of the above, the three sign-off runs (closed, recovered, release 1.1), the scan flush of each, the four-state check and the target reports |
