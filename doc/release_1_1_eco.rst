@@ -79,15 +79,17 @@ New nets inside the saturate logic          18
 
 These 117 nets are routed again. The route also needs some held nets out
 of the way, and each such net is released, routed again with them and
-listed by the stage (see Routing). In route run 8 the ECO released 33
-nets, of which three came back on their own wires, so 147 nets changed
-their wires: the 117 of the logic and 30 released. The sign-off
-configuration names the 30 and allows 147 rerouted nets. In route runs 6
-and 7, on a start database with the same wires, the ECO's earlier rounds
-released 93 nets, 86 of them with new wires (203 in all). Among route run
-8's 30 is one leaf net of the register tree (``clknet_leaf_65_clk_regs``),
-whose buffer and sinks stay as they were; route runs 6 and 7 released
-three leaf nets and two of the tree's delay nets.
+listed by the stage (see Routing). In route run 9 the ECO released 30
+nets, each of which changed its wires, so 147 nets changed their wires:
+the 117 of the logic and 30 released. The sign-off configuration names
+the 30 and allows 147 rerouted nets. Route run 8, whose clock tree stage
+mirrored one cell more, also gave 147 (33 released, three back on their
+own wires), but 21 of its 30 released nets differ from route run 9's.
+Among the 30 of either run is one leaf net of the register tree
+(``clknet_leaf_65_clk_regs``), whose buffer and sinks stay as they were.
+In route runs 6 and 7 the ECO's earlier forms released 93 nets, 86 of them
+with new wires (203 in all), among them three leaf nets and two of the
+tree's delay nets.
 
 Which nets are released depends on the wires of the start database, which
 differ between rebuilds (see the repeatability notes in the developers'
@@ -187,13 +189,19 @@ ERRORS and OVERFLOWS (two repair buffers to SLVT, a hold buffer from RVT
 to LVT and an ``OR3x1`` to SLVT) and five repair buffers to LVT on FFE
 paths. Hold stayed at 4.6 ps at FF.
 
-In route run 8 the whole stage, from the patch to the GDS, took 1,769 s
-(29.5 minutes) at eight threads: six rounds of the route (25, 19, 11, 4, 2
-and 0 new markers), the comparison, the extraction and the Vt step, which
-swapped eight cells and took setup at SS from 5.2 to 10.5 ps, with hold at
-4.4 ps at FF. Routing the whole die again in the closing ECO's route
-branch took 73 to 87 minutes (route run 6 record), before its own
-extraction and timing.
+In route run 9 the whole stage, from the patch to the GDS, took 3,370 s
+(56 minutes) at eight threads, 2,932 s of it in the route's six rounds
+(19, 11, 7, 6, 1 and 0 new markers), each a route attempt or two in a
+fresh session that reads the 60,400 held nets as special wires (130 to
+490 s an attempt) and the check of its boxes on both databases. The Vt
+step swapped six cells and took setup at SS from 1.2 to 10.7 ps, with hold
+at 4.7 ps at FF. On the same machine in the same run, the flow's detailed
+route of the whole die took 2,777 s, so the ECO's route is no faster than
+routing the whole die; what it gains is that every other net keeps its
+signed-off wires. Route run 8's stage took 1,769 s (29.5 minutes) on a
+machine on which the flow's detailed route took 1,157 s. The closing ECO's
+route branch, which routes the whole die again after a change, took 73 to
+87 minutes in route run 6 (route run 6 record).
 
 Earlier forms of the stage took longer and did not all converge. In route
 run 6 the route took three rounds over all its nets (about 50 minutes at
