@@ -95,9 +95,10 @@ about one picosecond, the RVT share by a tenth of a percent, and the wire
 length by about 50 um. The closing ECO acts on hold misses of the order of
 a picosecond, so it can mend a different path, or none. The release 1.1
 counter ECO releases held nets by their wires, so a rebuild can release
-other nets than the five that its sign-off configuration names (route run
-6 released 5; the trial on route run 5 released 14), and its ``frozen``
-check then fails on them until they are named. Figures in the documents
+other nets than those that its sign-off configuration names, and its
+``frozen`` check then fails on them until they are named (route run 8
+released 30 nets and route run 9 another 30, nine of them the same;
+``make eco-1-1-released`` lists them). Figures in the documents
 name the run that made them.
 
 Not done
@@ -107,3 +108,13 @@ Making the stage repeat would take the mirroring out of the stage into a
 session of its own, or an OpenROAD with the tie-break. Either changes the
 flow of release 1.0 and was not done. How often each outcome comes up was
 not measured.
+
+Later rebuilds
+--------------
+
+Route run 8, a fresh clone on a newly laid machine, mirrored 21,070 cells
+and repeated route run 6 in every recorded figure. Route run 9, another
+fresh clone on another newly laid machine, mirrored 21,069 cells (HPWL
+after 241,636.5 um) and repeated route run 5 in the figures that its record gives
+(setup +25.6 and +10.5 ps, hold +3.3 and +4.3 ps, 280,033 um). So far the
+two outcomes have each come up twice in four full runs.

@@ -34,7 +34,9 @@ blockage (``density-1.rst``), and release 1.0. Route run 6
 release 1.1 on it; why its figures differ from route run 5's is in
 ``repeat-1.rst``. Route run 8 (``route-8.rst``) rebuilt release 1.0 in a
 fresh clone with route run 6's figures, and its counter ECO stage failed
-after 16 rounds. The leakage recovery ran on
+after 16 rounds. Route run 9 (``route-9.rst``) is ``make signoff`` from a
+fresh clone with the stage's fix: release 1.0 with route run 5's figures
+and release 1.1 signed off, all three under ``--release`` too. The leakage recovery ran on
 route run 2 (``eco-1.rst``), route run 4 (``eco-2.rst``) and route run 5
 (``eco-3.rst``):
 
@@ -49,6 +51,8 @@ leakage ECO 5      route run 8     81.33%       0.25%        +10.0       +4.4
 counter ECO 1      route run 6     81.33%       0.26%        +10.6       +4.6
 counter ECO 2      route run 7     81.33%       0.26%        +10.6       +4.6
 counter ECO 3      route run 8     81.33%       0.26%        +10.5       +5.3
+leakage ECO 6      route run 9     81.26%       0.25%        +10.5       +4.3
+counter ECO 4      route run 9     81.27%       0.26%        +10.7       +5.4
 =================  ==============  ===========  ===========  ==========  ==========
 
 The RTL comparison runs are in ``rtl-1.rst`` and the clock tree diagnosis
