@@ -49,7 +49,8 @@ copy and make the patch again with `diff -u`, never the release 1.0 files.
 The counter ECO's route releases held nets whose wires block it, and lists
 them. A rebuild can release others, and the `frozen` check of
 `signoff/upolu_brx_1_1.toml` then names them until the configuration is
-brought up to date. Give a partial run its own folder, since each run
+brought up to date: `make eco-1-1-released` prints the released nets of a
+build in the form of its except list. Give a partial run its own folder, since each run
 empties it:
 
     signoff run signoff/upolu_brx.toml --only timing --out build/signoff_timing

@@ -9,9 +9,9 @@ replaying the preamble from a 256-slot burst buffer in six
 A four-phase register port on its own 250 MHz clock sets the training and
 reads status and counters.
 
-<img src="runs/upolu_brx_release_1_1.png" alt="Release 1.1 layout, route run 7" width="600">
+<img src="runs/upolu_brx_release_1_1.png" alt="Release 1.1 layout, route run 9" width="600">
 
-The picture is the GDS of the release 1.1 database of route run 7: the six
+The picture is the GDS of the release 1.1 database of route run 9: the six
 SRAMs in mirrored pairs on the south edge, samples and soft values on the
 north edge, the register port and scan on the south edge. Release 1.1 is
 release 1.0's recovered database with 50 cells added beside the counters.
@@ -20,28 +20,17 @@ run 5.
 
 ## Status
 
-**Route run 8 (latest):** release 1.1 SIGNOFF PASS (29 checks) on route
-run 8's database, signed off with `--record` at commit c59d851: release
-1.0 rebuilt from a fresh clone at 68d7f6a (closed PASS 28, recovered PASS
-29, and 29 and 30 under `--release`), then `make eco-1-1` at 69b8584,
-clean after six rounds in 29.5 minutes, with no start cell moved, 50
-cells added, 8 resized by Vt and 147 nets rerouted (117 for the logic, 30
-released); setup +10.5 ps at SS, hold +5.3 ps at FF, IR drop 1.71%,
-78.45 mW, 280,446 um of wire (`runs/route-8.rst`); `signoff run
---release` passes on it too (30 checks). The table and
-picture below are still route run 7's.
-
-**Release 1.1: SIGNOFF PASS** (29 checks) on route run 7's database at
-commit 5d7b469, among them `frozen` (no start cell moved, 50 cells added,
-8 resized by Vt, 203 nets rerouted, each named), `equiv` and `rtl`
-against the patched RTL, `routing`, `drc`, `lvs`, `gatesim`, `mutants` and
-`goals`, and `signoff run --release` passes too (30 checks). The scan
-flush and the target report pass on it. Route run 7
-(`runs/route-7.rst`) ran in route run 6's clone, whose release 1.0
-databases were built from a fresh clone, and its ECO's last two rounds
-ran by hand with the committed stage's steps on route run 6's stage
-state, so a fresh `make eco-1-1` does not write this database (see
-Closed and open).
+**Release 1.1: SIGNOFF PASS** (29 checks) on route run 9's database, and
+`signoff run --release` RELEASE_VERDICT. Route run 9 (`runs/route-9.rst`)
+is `make signoff SIGNOFF_ARGS=--record` from a fresh clone with `build/`
+linked to an empty folder: every database built at commit 882c231, and
+the three sign-off runs, the scan flushes, the target reports and the
+views repeated at commit 3652fed, whose only change to what the sign-off
+reads is the release 1.1 configuration's list of released nets; all
+passed there. Among the 29 checks are `frozen` (no start cell moved, 50
+cells added, 6 resized by Vt, 147 nets rerouted, each named), `equiv` and
+`rtl` against the patched RTL, `routing`, `drc`, `lvs`, `gatesim`,
+`mutants` and `goals`. The scan flush and the target report pass on it.
 
 Release 1.1 makes OVERFLOWS and ERRORS saturate at 0xFFFF instead of
 wrapping (interface, Registers). It is a functional ECO on release 1.0's
@@ -54,48 +43,46 @@ RTL with a `frozen` table whose start is the recovered database.
 
 **Release 1.0** (commit 3f85804, route run 5) stays signed off: SIGNOFF
 PASS on the closed (28 checks) and recovered (29) databases, and again
-under `--release`. Route run 6 rebuilt both from the same files and they
-pass again (28 and 29 checks); its figures differ slightly from route run
-5's (`runs/repeat-1.rst`). Route run 8, `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone at commit 68d7f6a, rebuilt both
-with route run 6's figures in every recorded row and passed them again
-(28 and 29 checks), but its counter ECO stage failed after 16 rounds, so
-that run did not sign off release 1.1 (`runs/route-8.rst`).
+under `--release` (29 and 30). Route run 9 rebuilt both with route run
+5's setup, hold, wire length, power and RVT share and passed them again (28 and 29
+checks, and RELEASE_10_VERDICT under `--release`). Route runs 6 and 8
+rebuilt them with the clock tree stage's other outcome (one cell more
+mirrored) and passed too (`runs/repeat-1.rst`, `runs/route-8.rst`).
 
-| Target | Required | Release 1.1, route run 7 | Source |
+| Target | Required | Release 1.1, route run 9 | Source |
 |---|---|---|---|
-| Compute clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +10.6 ps | sign-off, commit 5d7b469 |
-| Hold | 8 ps uncertainty, at FF | +4.6 ps, both modes | sign-off |
+| Compute clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +10.7 ps | sign-off, commit 3652fed |
+| Hold | 8 ps uncertainty, at FF | +5.4 ps, both modes | sign-off |
 | Scan shift | 100 MHz | +677 ps setup; shift flush of all nine chains passes | sign-off and `make scan-flush` |
 | Counter change | OVERFLOWS and ERRORS saturate; BURSTS and BLOCKS wrap | the patched bench passes, counters run included | sign-off `bench`, `gatesim` |
-| ECO | only the change's cells and nets | no start cell moved, 50 cells added, 8 resized by Vt, 203 nets rerouted (117 for the logic, 86 released) | sign-off `frozen` and `goals` |
+| ECO | only the change's cells and nets | no start cell moved, 50 cells added, 6 resized by Vt, 147 nets rerouted (117 for the logic, 30 released) | sign-off `frozen` and `goals` |
 | Equivalence | the netlist equal to the patched RTL and its synthesis | `rtl` 7 of 7, `equiv` 6 of 6 | sign-off |
 | Outline | die 188.514 x 96.660 um | unchanged (18,221.8 um2) | sign-off `goals` |
-| Density per third | at most 60% | 58.3%, 57.9%, 57.5% | `make eco-1-1-released` | the nets that the counter ECO released and routed again, as the except list of `signoff/upolu_brx_1_1.toml` wants them |
-| `make eco-1-1-targets` |
+| Density per third | at most 60% | 58.3%, 57.9%, 57.5% | `make eco-1-1-targets` |
 | Static IR drop | at most 2.5% | 1.71% (VDD) | sign-off |
-| Vt mix | SLVT at most 25%, RVT at least 30% | LVT 18.41%, RVT 81.33%, SLVT 0.26% of 59,442 cells | `make eco-1-1-released` | the nets that the counter ECO released and routed again, as the except list of `signoff/upolu_brx_1_1.toml` wants them |
-| `make eco-1-1-targets` |
+| Vt mix | SLVT at most 25%, RVT at least 30% | RVT 81.27%, SLVT 0.26% of 59,442 cells | `make eco-1-1-targets` |
 | Power | reported | 78.45 mW on the workload, 0.80 mW of it leakage | sign-off |
 | Slew, capacitance, fanout | Liberty's limits | no pin over a limit | sign-off |
-| DRC, LVS | no class of error beyond a stock block's | `drc`, `lvs` and `routing` pass | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | `drc`, `lvs` and `routing` pass, no router marker | sign-off |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 90% and 95% | sign-off |
 
-Release 1.0's figures, rebuilt in route run 6 from the files of commit
-cf2ff3f: setup +25.2 ps closed and +10.0 ps recovered, hold +2.3 and
-+4.4 ps, IR drop 1.72% and 1.71%, workload power 79.45 and 78.45 mW, RVT
-81.33% after recovery; route run 5's are in `runs/route-5.rst`. Both
-release 1.0 configurations passed `signoff run --release` on route run
-6's build (29 and 30 checks). The figures above come from route run 7's
-sign-off of the release 1.1 database at commit 5d7b469 (its recorded
-figures are in `runs/signoff.csv`); `runs/runs.rst` lists every run.
+Release 1.0's figures in route run 9, equal to route run 5's: setup
++25.6 ps closed and +10.5 ps recovered, hold +3.3 and +4.3 ps, 280,033 um
+of wire, workload power 79.44 and 78.45 mW, RVT 81.26% after recovery.
+Route runs 6 and 8, with the other clock tree outcome, gave +25.2 and
++10.0 ps, hold +2.3 and +4.4 ps and 279,980 um. The figures above come
+from route run 9's sign-off of the release 1.1 database at commit 3652fed
+(its recorded figures are in `runs/signoff.csv`); release 1.1 on route run
+8's database gave setup +10.5 ps and hold +5.3 ps, and on route run 7's
++10.6 and +4.6 ps. `runs/runs.rst` lists every run.
 
 ### Closed and open
 
 Closed for release 1.1: the review of the change (findings C1 to C11 in the
 review table); the RTL, model and bench patches, with the counters run;
 the counter ECO, with no start cell moved and every net but the named
-ones on its wires, signed off (route run 7); the cause of route run 5's
+ones on its wires, built by `make signoff` from a fresh clone and signed
+off (route run 9); the cause of route run 5's
 partial-route divergence (`runs/partial-route-1.rst`); the hand-off
 models, early and late at each corner, none optimistic against the block
 (`runs/views-3.rst`); the reasons why the five surviving mutants cannot
@@ -113,46 +100,40 @@ views; the scan flush of every database; the four-state reset check.
 
 Open, and weaknesses found:
 
-- Release 1.1's database is not what a fresh `make eco-1-1` writes. The
-  stage's first version left corner spacings that the sign-off found;
-  route run 7's rounds that released every held net a marker named did
-  not converge (1 to 25 new markers a round for 13 rounds), and the
-  keep-out rule that cleared them ran its two rounds by hand on route run
-  6's stage state (`runs/route-7.rst`). Run fresh with the keep-out rule
-  from its first round, the stage failed in route run 8 after 16 rounds
-  (25 new markers down to one, the same corner spacing between two routed
-  nets in the last six), since a keep-out that blocked a route released
-  a routed net that then stayed on its wires. Commit 69b8584 routes such a
-  net again and falls back to routing both nets of a pair tried before;
-  no finished run of the stage at that commit is on record. A fresh run
-  can also release other nets than the 86 that the configuration names,
-  and `frozen` then fails until they are named.
+- The release 1.1 configuration names the nets that the ECO released in
+  route run 9. The clock tree stage has two outcomes between rebuilds
+  (below), and the ECO releases other nets on each: route run 8's 30 and
+  route run 9's 30 share nine. A rebuild with route run 8's outcome fails
+  `frozen` until the except list is brought to its nets, which `make
+  eco-1-1-released` prints; that was done once, in route run 9
+  (`runs/route-9.rst`).
+- The ECO's route is no faster than routing the whole die: 2,932 s for its
+  six rounds in route run 9, where the flow's own detailed route took
+  2,777 s on the same machine (1,769 s for the whole stage in route run 8).
+  Each round starts a session that reads 60,400 held nets as special
+  wires. What it gains is that every other net keeps its signed-off wires.
 - OpenROAD's router keeps no corner spacing to the special wires that the
   ECO's scratch route holds the other nets as, so the stage finds those
-  markers with its own check and routes again; the cause inside the
-  router was not found.
-- `make signoff` from a fresh clone has not passed for all three
-  configurations: in route run 8 it passed release 1.0's two and failed
-  release 1.1's for want of the ECO's database. Release 1.1's sign-off and
-  release run are route run 7's, on the database described above, and
-  `signoff run --release` was not run on route run 8's databases.
-- The counter ECO released 93 held nets to route the 117 of the logic,
-  among them three leaf nets and two delay nets of the register tree and
-  one leaf net of the divided training clock.
+  markers with its own check and routes again, in rounds; the cause inside
+  the router was not found. Route run 8's stage at the commit before the
+  keep-out fix failed after 16 rounds on one pair of nets.
+- Among the released nets is one leaf net of the register tree
+  (`clknet_leaf_65_clk_regs`), routed again with its buffer and sinks in
+  place.
 - The closing ECO's route branch still routes the whole die again, about
   50 to 87 minutes. Its partial route diverged because the stage's session
   had extracted the database (`runs/partial-route-1.rst`); a partial route
   from a session that never extracted was not tried in that stage.
 - The clock tree stage does not always repeat: `optimize_mirroring` broke
-  a tie differently in route runs 5 and 6, and the later stages spread
-  that over the die. Setup moves by about half a picosecond and hold by
-  about one between rebuilds (`runs/repeat-1.rst`).
+  a tie differently in route runs 5 and 9 than in route runs 6 and 8, and
+  the later stages spread that over the die. Setup moves by about half a
+  picosecond and hold by about one between rebuilds (`runs/repeat-1.rst`).
 - The leakage recovery ends after its first batch of 50 cells and leaves
   about 10,500 cells in LVT (18.4%).
 - The clock tree spreads 85 ps at SS on the ungated branch, mostly at the
   SRAM clock pins (`runs/cts-balance.rst`).
-- Hold at FF is the tightest figure, +2.3 ps closed in route run 6, on an
-  ADC input.
+- Hold at FF is the tightest figure, +2.3 ps closed in route runs 6 and
+  8 (+3.3 ps in route runs 5 and 9), on an ADC input.
 - The Murphi models check two rules in a variant form (protocol models
   document).
 - Mutant 22's equivalence proof finishes near the model checker's time
@@ -174,7 +155,7 @@ signoff/upolu_brx_1_1.toml --only lock,design,bench`, the flow through
 global placement with its constraint and floorplan checks (`make
 ci-flow`), and `signoff run --early` on the placed database. It takes about
 20 minutes on 8 threads (1,240 s in a clean clone with an empty home at
-commit 68d7f6a).
+commit 68d7f6a; 632 s in CI at commit 882c231).
 
 Other targets:
 
@@ -213,8 +194,11 @@ Other targets:
 In route run 6, the stages to the routed database took 102 minutes from a
 clean clone on 8 threads, the closing ECO, final and GDS stages 11 minutes
 more, the leakage recovery 24 and the counter ECO 32, with other runs
-beside them (`runs/route-6.rst`). Each sign-off run's last line is its
-verdict. Pass `SIGNOFF_ARGS=--record` or `--release` to the three runs. The developers' notes (`DEVELOPERS.md`) tell how to link `build/` and
+beside them (`runs/route-6.rst`). In route run 9, on a machine that ran
+global route three times slower, `make signoff` took 215 minutes from a
+clean clone (`runs/route-9.rst`). Each sign-off run's last line is its
+verdict. Pass `SIGNOFF_ARGS=--record` or `--release` to the three runs.
+The developers' notes (`DEVELOPERS.md`) tell how to link `build/` and
 restart a stage.
 
 Every stage is redone when the content of its inputs changes, not its
