@@ -21,7 +21,7 @@ run 5.
 ## Status
 
 **Release 1.1: SIGNOFF PASS** (29 checks) on route run 9's database, and
-`signoff run --release` RELEASE_VERDICT. Route run 9 (`runs/route-9.rst`)
+`signoff run --release` passes on it (30 checks). Route run 9 (`runs/route-9.rst`)
 is `make signoff SIGNOFF_ARGS=--record` from a fresh clone with `build/`
 linked to an empty folder: every database built at commit 882c231, and
 the three sign-off runs, the scan flushes, the target reports and the
@@ -45,7 +45,7 @@ RTL with a `frozen` table whose start is the recovered database.
 PASS on the closed (28 checks) and recovered (29) databases, and again
 under `--release` (29 and 30). Route run 9 rebuilt both with route run
 5's setup, hold, wire length, power and RVT share and passed them again (28 and 29
-checks, and RELEASE_10_VERDICT under `--release`). Route runs 6 and 8
+checks, and 29 and 30 under `--release`). Route runs 6 and 8
 rebuilt them with the clock tree stage's other outcome (one cell more
 mirrored) and passed too (`runs/repeat-1.rst`, `runs/route-8.rst`).
 
