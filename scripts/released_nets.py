@@ -7,6 +7,11 @@
 # that the frozen check will see. The ECO releases nets by their wires, so
 # a rebuild whose clock tree stage mirrored differently releases others.
 #
+# The DEF reading repeats that of eco/counters_route.py on purpose: moving
+# it into a shared module would change the ECO stage's input content and
+# rebuild the release 1.1 database, and importing the stage's script runs
+# its step dispatch.
+#
 # Usage: python3 scripts/released_nets.py START_DEF ECO_DEF CHANGED_NETS
 # Exits 1 if a file is missing, a DEF has no NETS section, or a net of the
 # start is missing from the ECO's DEF.
