@@ -24,8 +24,9 @@ run 5.
 `signoff run --release` passes on it (30 checks). Route run 9 (`runs/route-9.rst`)
 is `make signoff SIGNOFF_ARGS=--record` from a fresh clone with `build/`
 linked to an empty folder: every database built at commit 882c231, and
-the three sign-off runs, the scan flushes, the target reports and the
-views repeated at commit 3652fed, whose only change to what the sign-off
+the three sign-off runs, the scan flushes and the target reports
+repeated at commit 3652fed (the views were up to date from the first
+run), whose only change to what the sign-off
 reads is the release 1.1 configuration's list of released nets; all
 passed there. Among the 29 checks are `frozen` (no start cell moved, 50
 cells added, 6 resized by Vt, 147 nets rerouted, each named), `equiv` and
