@@ -156,7 +156,7 @@ signoff/upolu_brx_1_1.toml --only lock,design,bench`, the flow through
 global placement with its constraint and floorplan checks (`make
 ci-flow`), and `signoff run --early` on the placed database. It takes about
 20 minutes on 8 threads (1,240 s in a clean clone with an empty home at
-commit 68d7f6a; 632 s in CI at commit 882c231).
+commit 68d7f6a, 1,154 s at commit 122a764; 632 s in CI at commit 882c231).
 
 Other targets:
 
