@@ -134,15 +134,12 @@ ci-flow: $(BUILD)/3_2_scan.odb
 
 # Run what CI runs
 # The README's test command: model self-tests, the four-state reset check,
-# bench, coverage and mutants, the release 1.1 copy's model self-tests and
-# bench, then the flow through global placement and the early sign-off on it
+# bench, coverage and mutants, then the flow through global placement and
+# the early sign-off on it
 ci:
 	python3 -m pytest -q tests/test_model.py
 	$(MAKE) xcheck
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
-	$(MAKE) release-1-1
-	python3 -m pytest -q build/release_1_1/tests/test_model.py
-	signoff run signoff/$(DESIGN)_1_1.toml --only lock,design,bench -j $(THREADS)
 	$(MAKE) ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_2_scan.odb
 
@@ -164,7 +161,6 @@ FORCE:
 -include mk/model.mk
 -include mk/eco.mk
 -include mk/views.mk
--include mk/release_1_1.mk
 
 # Stream the final layout with the kit's cell layouts
 .PHONY: gds
@@ -197,11 +193,10 @@ targets:
 
 # Full sign-off from a clean checkout
 # The closed layout is built to GDS and signed off while the leakage
-# recovery runs on it. The recovered layout is signed off while the release
-# 1.1 counter ECO runs on it, and the ECO's layout is signed off in turn.
+# recovery runs on it, and the recovered layout is signed off in turn.
 # The project's own checks and the hand-off views follow. Every check runs
 # even when one before it fails, and the target fails if any of them did.
-# SIGNOFF_ARGS passes --record or --release to the three sign-off runs.
+# SIGNOFF_ARGS passes --record or --release to the two sign-off runs.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
@@ -210,20 +205,14 @@ signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1 & closed=$$!; \
 	$(MAKE) eco || status=1; \
-	signoff run signoff/$(DESIGN)_leakage.toml -j $(THREADS) $(SIGNOFF_ARGS) \
-	    > build/signoff/$(DESIGN)_leakage.log 2>&1 & recovered=$$!; \
-	$(MAKE) release-1-1 synth-1-1 eco-1-1 || status=1; \
-	signoff run signoff/$(DESIGN)_1_1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN)_leakage.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$closed || status=1; \
-	wait $$recovered || status=1; \
-	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_leakage.log; \
+	cat build/signoff/$(DESIGN).log; \
 	$(MAKE) scan-flush ODB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) scan-flush ODB=$(BUILD)_leakage/6_final.odb || status=1; \
-	$(MAKE) scan-flush ODB=$(BUILD)_1_1/6_final.odb || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) targets ODB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) eco-targets || status=1; \
-	$(MAKE) eco-1-1-targets || status=1; \
 	$(MAKE) vt-report || status=1; \
 	$(MAKE) views || status=1; \
 	if [ $$status = 0 ]; then echo "Own checks passed; each sign-off verdict is the last line of its run"; \

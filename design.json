@@ -49,7 +49,8 @@
       "+test=spacing",
       "+test=registers",
       "+test=reset_clk",
-      "+test=reset_reg"
+      "+test=reset_reg",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

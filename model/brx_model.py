@@ -30,6 +30,7 @@ ID_VALUE = 0x42525801
 RESET_VALUES = {CONTROL: 0x0000001B, STEP: 0x00000305, LEVEL: 0x00001010, TAP_INIT: 0x00001000}
 WRITE_MASKS = {CONTROL: 0x0000001F, STEP: 0x00000707, LEVEL: 0x00001F1F, TAP_INIT: 0x3F3F3F3F}
 COUNTER_WIDTHS = {BURSTS: 16, OVERFLOWS: 16, ERRORS: 16, BLOCKS: 32}
+SATURATING = (OVERFLOWS, ERRORS)
 MAPPED = (ID, CONTROL, STEP, LEVEL, TAP_INIT, STATUS, ESTIMATE, TAPS, WANDER,
           BURSTS, OVERFLOWS, ERRORS, BLOCKS)
 
@@ -209,9 +210,13 @@ class BrxModel:
         elif address in self.counters:
             self.counters[address] = 0
 
+    # OVERFLOWS and ERRORS hold at their top value, BURSTS and BLOCKS wrap
     def count(self, address):
-        width = COUNTER_WIDTHS[address]
-        self.counters[address] = (self.counters[address] + 1) & ((1 << width) - 1)
+        top = (1 << COUNTER_WIDTHS[address]) - 1
+        if address in SATURATING:
+            self.counters[address] = min(self.counters[address] + 1, top)
+        else:
+            self.counters[address] = (self.counters[address] + 1) & top
 
     # register fields
     def passes(self):
@@ -291,7 +296,8 @@ class BrxModel:
 
         self.in_flight = [block for block in self.in_flight if block.issue + 10 >= cycle]
         self.trace[cycle] = (self.read_register(STATUS), self.read_register(ESTIMATE),
-                             self.read_register(TAPS), self.read_register(WANDER))
+                             self.read_register(TAPS), self.read_register(WANDER),
+                             self.counters[OVERFLOWS], self.counters[ERRORS])
         self.cycle += 1
         return output
 
@@ -567,8 +573,8 @@ class BrxModel:
 
     # traces for reads whose order against traffic is free
     def trace_value(self, cycle, address):
-        status, estimate_value, taps, wander = self.trace[cycle]
-        return {STATUS: status, ESTIMATE: estimate_value, TAPS: taps, WANDER: wander}[address]
+        traced = (STATUS, ESTIMATE, TAPS, WANDER, OVERFLOWS, ERRORS)
+        return dict(zip(traced, self.trace[cycle]))[address]
 
 
 def pack_samples(samples):

@@ -2,6 +2,7 @@
 # Upolu-BRX test case generator
 
 import argparse
+import copy
 import os
 import sys
 
@@ -9,7 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from brx_model import (BrxModel, LANES, RING_SLOTS, D, RESET_VALUES, WRITE_MASKS, MAPPED,  # noqa: E402
-                       ID, CONTROL, STEP, LEVEL, TAP_INIT, STATUS, ESTIMATE, TAPS, WANDER,
+                       QUEUE_DEPTH, ID, CONTROL, STEP, LEVEL, TAP_INIT, STATUS, ESTIMATE, TAPS, WANDER,
                        BURSTS, OVERFLOWS, ERRORS, BLOCKS, pack_samples, pack_soft, signed)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -43,6 +44,8 @@ OP_FIGURE = 0x0C
 OP_TAP_MOVE = 0x0D
 OP_LATENCY = 0x0E
 OP_WATCHDOG = 0x0F
+OP_SOFT_LAPS = 0x10
+OP_READ_CLEARED = 0x11
 OP_END = 0xFF
 
 # reset timing modes
@@ -200,7 +203,8 @@ class Case:
             self.write(names[name], value)
 
     # one stretch of traffic, with register accesses and resets during it
-    def segment(self, stream, ops=(), stop=None, reset_after=False, idle=24, repeat=1):
+    def segment(self, stream, ops=(), stop=None, reset_after=False, idle=24, repeat=1,
+                periodic=False):
         model = self.model
         base = model.cycle
         stim_start = len(self.stim)
@@ -208,6 +212,8 @@ class Case:
         self.stim.extend(stream.cycles)
         ops = sorted(ops, key=lambda op: op.cycle)
         applied = [op for op in ops if op.kind == "write"]
+        clears = [op for op in ops if op.kind == "clear"]
+        snapshots = {}
         driven = len(stream) * repeat
         settle = max([op.cycle + TRACE_LENGTH for op in ops] + [0])
         cycle = 0
@@ -216,6 +222,8 @@ class Case:
             for op in applied:
                 if op.cycle == cycle:
                     model.write_register(op.fields["address"], op.fields["data"])
+            if any(0 <= cycle - op.cycle + TRACE_LEAD < TRACE_LENGTH for op in clears):
+                snapshots[cycle] = snapshot(model)
             if cycle < driven:
                 output = model.step(*stream.cycles[cycle % len(stream)])
             else:
@@ -229,14 +237,31 @@ class Case:
             cycle += 1
             if cycle > driven + 20000:
                 raise RuntimeError("%s: segment does not drain" % self.name)
+        end = cycle
         length = cycle + 8
         for _ in range(8):
             if model.step() is not None:
                 raise RuntimeError("%s: output after drain" % self.name)
-        for at, (first, last, soft) in outputs:
+
+        # find the count after the segment for a clearing write in each cycle of the access
+        for op in clears:
+            op.trace_start = len(self.trace)
+            for landing in range(op.cycle - TRACE_LEAD, op.cycle - TRACE_LEAD + TRACE_LENGTH):
+                copied = snapshots[landing]
+                copied.write_register(op.fields["address"], op.fields["data"])
+                for later in range(landing, end):
+                    copied.step(*(stream.cycles[later % len(stream)] if later < driven else ()))
+                self.trace.append(copied.read_register(op.fields["address"]))
+
+        # list only the first lap of outputs that repeat with the stream
+        listed = outputs
+        if periodic:
+            listed = first_lap(outputs, len(stream))
+            self.command(OP_SOFT_LAPS, len(stream), len(outputs) // max(1, len(listed)))
+        for at, (first, last, soft) in listed:
             self.soft.append((at, first, last, soft))
 
-        self.command(OP_TRAFFIC, stim_start, len(stream), soft_start, len(outputs),
+        self.command(OP_TRAFFIC, stim_start, len(stream), soft_start, len(listed),
                      stream.offered * repeat, length, repeat)
         for op in ops:
             self.emit_op(op, base)
@@ -259,7 +284,7 @@ class Case:
             for cycle in range(first, first + TRACE_LENGTH):
                 self.trace.append(self.model.trace_value(base + cycle, address) & mask)
             self.command(OP_READ_TRACE, address, start, mask, first, TRACE_LENGTH)
-        elif op.kind == "mark":
+        elif op.kind in ("mark", "clear"):
             self.command(OP_WRITE_MARK, fields["address"], fields["data"])
         elif op.kind in ("reset_clk", "reset_reg"):
             code = OP_RESET_CLK if op.kind == "reset_clk" else OP_RESET_REG
@@ -306,6 +331,32 @@ class Case:
             for value in self.trace or [0]:
                 handle.write("%08x\n" % value)
         return path
+
+
+# model copies and repeated outputs
+def snapshot(model):
+    # Copy the state without the records, which grow with every cycle of a long run.
+    records = model.trace, model.bursts, model.tap_log
+    model.trace, model.bursts, model.tap_log = {}, [], []
+    try:
+        return copy.deepcopy(model)
+    finally:
+        model.trace, model.bursts, model.tap_log = records
+
+
+def first_lap(outputs, period):
+    if not outputs:
+        return outputs
+    listed = [output for output in outputs if output[0] < outputs[0][0] + period]
+    for index, (at, output) in enumerate(outputs):
+        lap, place = divmod(index, len(listed))
+        pattern_at, pattern = listed[place]
+        if at != pattern_at + lap * period or output[0] != pattern[0] or output[1] != pattern[1] \
+                or list(output[2]) != list(pattern[2]):
+            raise RuntimeError("output %d at cycle %d does not repeat the first lap" % (index, at))
+    if len(outputs) % len(listed):
+        raise RuntimeError("%d outputs are not whole laps of %d" % (len(outputs), len(listed)))
+    return listed
 
 
 # shared steps
@@ -982,8 +1033,8 @@ def case_registers():
         case.read(BURSTS)
     case.read(BLOCKS)
 
-    # ERRORS wraps after 65,536 errors
-    case.note("registers: ERRORS wraps")
+    # ERRORS holds 0xFFFF after 65,537 errors
+    case.note("registers: ERRORS holds")
     case.write(ERRORS, 0)
     stream = Stream(rng, empty_rate=0.0)
     stream.block(channel.guard(1)[0], end=True)
@@ -1135,8 +1186,239 @@ def case_reset_reg():
     return case
 
 
+COUNTER_TOP = 0xFFFF
+LAP_CYCLES = 17
+LAP_BURSTS = 8
+LAP_ERRORS = 3 * LAP_BURSTS
+LAP_REFUSED = LAP_BURSTS - 1
+CLEAR_CYCLES = 300
+CLEAR_AT = 120
+THROUGH_FROM = 0xFE00
+THROUGH_CYCLES = 600
+THROUGH_READS = range(60, 600, 60)
+
+
+# A burst of one preamble block and one payload block. With errors, the first block also
+# carries burst_end and a preamble length of 0, two errors in one cycle, and the second
+# carries burst_start, one error.
+def short_burst(stream, blocks, errors=True):
+    if errors:
+        stream.block(blocks[0], start=True, end=True, preamble=0)
+        stream.block(blocks[1], start=True, end=True)
+    else:
+        stream.block(blocks[0], start=True, preamble=1)
+        stream.block(blocks[1], end=True)
+    stream.offered += 1
+
+
+def short_bursts(blocks, count, errors=True):
+    stream = Stream(None, empty_rate=0.0)
+    for _ in range(count):
+        short_burst(stream, blocks, errors)
+    return stream
+
+
+# At N = 1 the head takes 17 cycles a burst: its pass-1 read, D cycles and its payload read.
+# Once 16 descriptors are queued, every burst of a lap but one is refused.
+def counter_lap(blocks, bursts):
+    stream = short_bursts(blocks, bursts)
+    stream.empty(LAP_CYCLES - len(stream))
+    return stream
+
+
+# one or two errors in one clk cycle
+def error_cycle(blocks, count):
+    stream = Stream(None, empty_rate=0.0)
+    if count == 1:
+        stream.block(blocks[0], end=True)
+    else:
+        stream.block(blocks[0], start=True, end=True, preamble=0)
+        stream.block(blocks[1], end=True)
+        stream.offered += 1
+    return stream
+
+
+# framing under test on a preamble block
+def preamble_block(blocks, start=False, end=False, preamble=0):
+    stream = Stream(None, empty_rate=0.0)
+    stream.block(blocks[0], start=True, preamble=64)
+    stream.block(blocks[1], start=start, end=end, preamble=preamble)
+    for _ in range(62):
+        stream.block(blocks[0])
+    stream.block(blocks[1], end=True)
+    stream.offered += 1
+    return stream
+
+
+def expect(case, address, value):
+    if case.model.counters[address] != value:
+        raise RuntimeError("counters: %04x holds %04x, expected %04x"
+                           % (address, case.model.counters[address], value))
+
+
+def case_counters():
+    case = Case("counters", 1010, "counters: saturate and wrap")
+    model = case.model
+    blocks = random_channel(case.rng).render(2)
+    single = control(1, payload_adapt=False)
+    case.configure(control=single)
+
+    def laps(count, bursts=LAP_BURSTS):
+        if count > 0:
+            case.segment(counter_lap(blocks, bursts), repeat=count, periodic=True)
+
+        # drop the model's records of the laps, which no check reads
+        model.trace.clear()
+        del model.bursts[:]
+
+    def step(stream, address, value, repeat=1):
+        case.segment(stream, repeat=repeat)
+        expect(case, address, value)
+        case.read(address)
+
+    def errors_to(value):
+        case.note("counters: ERRORS to %04X" % value)
+        laps((value - model.counters[ERRORS]) // LAP_ERRORS)
+        step(error_cycle(blocks, 1), ERRORS, value, repeat=value - model.counters[ERRORS])
+        for address in (OVERFLOWS, BURSTS, BLOCKS):
+            case.read(address)
+
+    # At N = 3 the head holds 16 descriptors for 49 cycles, so the bursts after the 16th
+    # are refused.
+    def refuse(count):
+        case.write(CONTROL, control(3, payload_adapt=False))
+        case.segment(short_bursts(blocks, QUEUE_DEPTH + count, errors=False))
+        case.write(CONTROL, single)
+
+    # raise ERRORS from 0xFFFC by two, two, one and two errors
+    errors_to(0xFFFC)
+    case.note("counters: ERRORS at the top")
+    step(preamble_block(blocks, start=True, end=True, preamble=0), ERRORS, 0xFFFE)
+    step(error_cycle(blocks, 2), ERRORS, COUNTER_TOP)
+    step(error_cycle(blocks, 1), ERRORS, COUNTER_TOP)
+    step(error_cycle(blocks, 2), ERRORS, COUNTER_TOP)
+
+    # clear from 0xFFFF, then count single checks of a preamble block
+    case.note("counters: clear and pairs")
+    case.write(ERRORS, FULL)
+    case.read(ERRORS)
+    step(preamble_block(blocks, start=True, preamble=0), ERRORS, 1)
+    step(preamble_block(blocks, end=True, preamble=100), ERRORS, 2)
+    step(preamble_block(blocks, start=True, end=True, preamble=100), ERRORS, 4)
+
+    # errors between a read and the write that clears are lost, whatever the written value
+    case.segment(error_cycle(blocks, 2))
+    case.write(ERRORS, 4)
+    case.read(ERRORS)
+
+    # raise ERRORS from 0xFFFC by one, two and one errors
+    errors_to(0xFFFC)
+    step(error_cycle(blocks, 1), ERRORS, 0xFFFD)
+    step(error_cycle(blocks, 2), ERRORS, COUNTER_TOP)
+    step(error_cycle(blocks, 1), ERRORS, COUNTER_TOP)
+
+    # OVERFLOWS to 0xFFFE. A lap refuses 7 bursts once the queue holds 16, that is
+    # 7 x laps - 15 in a segment, and refuse() adds the last few.
+    case.note("counters: OVERFLOWS to FFFE")
+    missing = 0xFFFE - model.counters[OVERFLOWS]
+    laps((missing + QUEUE_DEPTH - 2) // LAP_REFUSED)
+    missing = 0xFFFE - model.counters[OVERFLOWS]
+    if not 0 < missing <= 10:
+        raise RuntimeError("counters: %d overflows short after the laps" % missing)
+    refuse(missing)
+    expect(case, OVERFLOWS, 0xFFFE)
+    for address in (OVERFLOWS, ERRORS, BURSTS):
+        case.read(address)
+
+    # take one more overflow, then both counters well past 0xFFFF
+    case.note("counters: OVERFLOWS to FFFF")
+    refuse(1)
+    expect(case, OVERFLOWS, COUNTER_TOP)
+    case.read(OVERFLOWS)
+    laps(100)
+    for address in (OVERFLOWS, ERRORS, BURSTS, BLOCKS, STATUS):
+        case.read(address)
+
+    # A write clears a saturated counter while events count. Every cycle carries an error,
+    # and every other one an overflow once the queue is full. The clk cycle of the write is
+    # not seen at the ports, so the read is compared with the model's count for a write in
+    # each cycle of the access.
+    for address, data in ((OVERFLOWS, 0xA5A5A5A5), (ERRORS, FULL)):
+        case.note("counters: traffic clear %04X" % address)
+        op = Op(CLEAR_AT, "clear", address=address, data=data)
+        case.segment(short_bursts(blocks, CLEAR_CYCLES // 2), [op])
+        table = case.trace[op.trace_start:op.trace_start + TRACE_LENGTH]
+        if max(table) >= COUNTER_TOP or min(table) == 0:
+            raise RuntimeError("counters: clear table of %04x from %d to %d"
+                               % (address, min(table), max(table)))
+        if address == ERRORS and any(a <= b for a, b in zip(table, table[1:])):
+            raise RuntimeError("counters: a cycle of the window has no error")
+        case.command(OP_READ_CLEARED, address, op.trace_start, op.cycle - TRACE_LEAD, TRACE_LENGTH)
+        case.write(address, 0)
+        case.read(address)
+
+    # raise ERRORS from 0xFFFD by single errors
+    errors_to(0xFFFD)
+    step(error_cycle(blocks, 1), ERRORS, 0xFFFE)
+    step(error_cycle(blocks, 1), ERRORS, COUNTER_TOP)
+
+    # read ERRORS while errors take it through 0xFFFF
+    case.note("counters: reads through FFFF")
+    case.write(ERRORS, 0)
+    laps((THROUGH_FROM - model.counters[ERRORS]) // LAP_ERRORS)
+    base = model.cycle
+    ops = [Op(at, "trace", address=ERRORS) for at in THROUGH_READS]
+    case.segment(short_bursts(blocks, THROUGH_CYCLES // 2), ops)
+    held = [model.trace_value(base + at, ERRORS) for at in THROUGH_READS]
+    if held[0] >= 0xFFF0 or held[-1] != COUNTER_TOP:
+        raise RuntimeError("counters: reads during traffic see %04x to %04x" % (held[0], held[-1]))
+    case.read(ERRORS)
+
+    # bring BURSTS to 0xFFFF with OVERFLOWS back at 0xFFFF, then through its wrap
+    case.note("counters: BURSTS to FFFF")
+    laps((COUNTER_TOP - model.counters[OVERFLOWS] + QUEUE_DEPTH) // LAP_REFUSED + 100)
+    expect(case, OVERFLOWS, COUNTER_TOP)
+    laps(COUNTER_TOP - model.counters[BURSTS], bursts=1)
+    expect(case, BURSTS, COUNTER_TOP)
+    for address in (BURSTS, BLOCKS, OVERFLOWS, ERRORS):
+        case.read(address)
+    case.note("counters: BURSTS wraps")
+    for value in (0, 1):
+        case.segment(counter_lap(blocks, 1))
+        expect(case, BURSTS, value)
+        for address in (BURSTS, BLOCKS, OVERFLOWS, ERRORS):
+            case.read(address)
+
+    # reg_rst_n leaves saturated counters alone, and a write at idle clears one
+    case.note("counters: reg_rst_n at FFFF")
+    case.segment(short_bursts(blocks, 100), [Op(60, "reset_reg", mode=AT_CYCLE, hold=6,
+                                                 address=OVERFLOWS, previous=COUNTER_TOP,
+                                                 after=COUNTER_TOP, mask=FULL)])
+    for address in (OVERFLOWS, ERRORS):
+        case.read(address)
+    case.write(OVERFLOWS, 0x12345678)
+    case.read(OVERFLOWS)
+
+    # rst_n in a payload with ERRORS at 0xFFFF. The burst's last blocks come after the
+    # reset, before any burst_start, and its burst_end counts as an error.
+    case.note("counters: rst_n at FFFF")
+    expect(case, ERRORS, COUNTER_TOP)
+    stream = Stream(case.rng, empty_rate=0.0)
+    burst = stream.burst(random_channel(case.rng), 8, 60)
+    case.segment(truncate(stream, 44), [Op(40, "reset_clk", mode=AT_CYCLE, hold=4, address=ERRORS,
+                                           previous=COUNTER_TOP, after=0, mask=FULL)],
+                 stop=300, reset_after=True)
+    stream = Stream(None, empty_rate=0.0)
+    for index, samples in enumerate(burst[44:]):
+        stream.block(samples, end=index == len(burst) - 45)
+    step(stream, ERRORS, 1)
+    step(error_cycle(blocks, 1), ERRORS, 2)
+    read_all(case)
+    return case
+
+
 CASES = ["workload", "passes", "silence", "wander", "nlms", "spacing", "registers", "reset_clk",
-         "reset_reg"]
+         "reset_reg", "counters"]
 
 
 def build(name):

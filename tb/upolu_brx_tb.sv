@@ -19,6 +19,8 @@ module upolu_brx_tb;
   localparam int OP_TAP_MOVE = 'h0D;
   localparam int OP_LATENCY = 'h0E;
   localparam int OP_WATCHDOG = 'h0F;
+  localparam int OP_SOFT_LAPS = 'h10;
+  localparam int OP_READ_CLEARED = 'h11;
   localparam int OP_END = 'hFF;
 
   localparam int AT_CYCLE = 0;
@@ -180,6 +182,10 @@ module upolu_brx_tb;
   int stim_repeat = 1;
   int soft_next = 0;
   int soft_end = 0;
+  int lap_first = 0;
+  int soft_lap = 0;
+  int soft_laps = 1;
+  int soft_lap_cycles = 0;
   int segment_length = 0;
   int delivered = 0;
   bit reset_seen = 1'b0;
@@ -231,7 +237,7 @@ module upolu_brx_tb;
     entry = '0;
     if (segment_active && position >= 0 && soft_next < soft_end) begin
       entry = expected[soft_next];
-      due = int'(entry[159:128]) == position;
+      due = int'(entry[159:128]) + soft_lap * soft_lap_cycles == position;
     end
     if (segment_active && position >= 0 && position + 1 < SEGMENT_DEPTH)
       outputs_before[position + 1] = outputs_before[position] + int'(soft_valid);
@@ -265,7 +271,8 @@ module upolu_brx_tb;
     end else if (soft_valid || soft_first || soft_last) begin
       fail($sformatf("cycle %0d (absolute %0d): unexpected soft_valid %0b first %0b last %0b, next expected at %0d",
                      position, ended, soft_valid, soft_first, soft_last,
-                     soft_next < soft_end ? int'(expected[soft_next][159:128]) : -1));
+                     soft_next < soft_end ? int'(expected[soft_next][159:128]) + soft_lap * soft_lap_cycles
+                                          : -1));
     end
   endtask
 
@@ -284,6 +291,12 @@ module upolu_brx_tb;
     soft_next++;
     delivered++;
     soft_checked++;
+
+    // move to the next lap of a repeated stream
+    if (soft_next == soft_end && soft_lap + 1 < soft_laps) begin
+      soft_next = lap_first;
+      soft_lap++;
+    end
   endtask
 
   // assert a reset and note when, before any monitor can see it; rst_n in a segment
@@ -372,6 +385,29 @@ module upolu_brx_tb;
     if (((access_data ^ value) & mask) != '0)
       fail($sformatf("read of %04h gave %08h, expected %08h (mask %08h)", address, access_data,
                      value, mask));
+  endtask
+
+  // check a counter cleared during traffic against the model's count for a clearing write
+  // in each clk cycle of the access
+  task automatic check_cleared(input logic [15:0] address, input int start, input int first,
+                               input int count, input int request, input int acknowledge);
+    int low;
+    int high;
+    bit found;
+    check_read(address, 32'h0, 32'h0);
+    low = request - TRACE_MARGIN;
+    high = acknowledge + TRACE_MARGIN;
+    if (low < first || high >= first + count)
+      fail($sformatf("write of %04h at cycles %0d to %0d is outside its table", address, low, high));
+    found = 1'b0;
+    for (int position = low; position <= high; position++)
+      if (trace[start + position - first] == access_data)
+        found = 1'b1;
+    if (!found)
+      fail($sformatf("%04h cleared in cycles %0d to %0d reads %0d, which no clk cycle of the write gives",
+                     address, low, high, access_data));
+    $display("[%0t ps] %04h cleared in cycles %0d to %0d during traffic reads %0d", $time, address,
+             low, high, access_data);
   endtask
 
   // wait for the start of a segment cycle
@@ -604,6 +640,8 @@ module upolu_brx_tb;
           stim_repeat = field(index, 7);
           soft_next = field(index, 3);
           soft_end = field(index, 3) + field(index, 4);
+          lap_first = soft_next;
+          soft_lap = 0;
           segment_length = field(index, 6);
           delivered = 0;
           reset_seen = 1'b0;
@@ -615,13 +653,15 @@ module upolu_brx_tb;
           while (!segment_active)
             @(posedge clk);
           $display("[%0t ps] traffic: %0d cycles, %0d soft values expected", $time,
-                   stim_count * stim_repeat, field(index, 4));
+                   stim_count * stim_repeat, field(index, 4) * soft_laps);
         end
         OP_WAIT_TRAFFIC: begin
           @(posedge clk);
           while (cycle - segment_start < segment_length || soft_next < soft_end && !stopped)
             @(posedge clk);
           segment_active = 1'b0;
+          soft_laps = 1;
+          soft_lap_cycles = 0;
           $display("[%0t ps] traffic done: %0d soft values checked%s", $time, delivered,
                    stopped ? ", the rest cut by rst_n" : "");
           repeat (field(index, 1)) @(posedge clk);
@@ -670,6 +710,13 @@ module upolu_brx_tb;
           $display("[%0t ps] counter cleared while counting reads %0d (%0d to %0d)", $time,
                    access_data, low, high);
         end
+        OP_SOFT_LAPS: begin
+          soft_lap_cycles = field(index, 1);
+          soft_laps = field(index, 2);
+        end
+        OP_READ_CLEARED:
+          check_cleared(16'(field(index, 1)), field(index, 2), field(index, 3), field(index, 4),
+                        mark_request, mark_ack);
         OP_RESET_CLK, OP_RESET_REG:
           reset_test(op == OP_RESET_CLK, mode & 3, 1'(mode >> 4), int'(field(index, 0) >> 16 & 32'hFF),
                      int'(field(index, 1)), field(index, 2), 16'(field(index, 3)), field(index, 4),

@@ -13,7 +13,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from brx_model import (BrxModel, CONTROL, STEP, TAP_INIT, ESTIMATE,  # noqa: E402
-                       RESET_VALUES, sat, rnd, signed)
+                       BURSTS, OVERFLOWS, ERRORS, BLOCKS, QUEUE_DEPTH, RESET_VALUES, sat, rnd,
+                       signed)
 from gen_cases import CASES, Channel, Stream, control, tap_init  # noqa: E402
 
 GENERATOR = os.path.join(ROOT, "model", "gen_cases.py")
@@ -31,8 +32,8 @@ WANDER_OSCILLATING = range(4, 8)
 
 # generator runs at once, the longest cases first
 WORKERS = 4
-LONGEST_FIRST = ("spacing", "workload", "reset_clk", "wander", "registers", "reset_reg", "passes",
-                 "nlms", "silence")
+LONGEST_FIRST = ("counters", "spacing", "workload", "reset_clk", "wander", "registers", "reset_reg",
+                 "passes", "nlms", "silence")
 
 
 @pytest.fixture
@@ -113,6 +114,62 @@ def test_wander_loop_settles_up_to_step_3(progress):
         else:
             assert swing >= 16, "ws %d settles (b from %d to %d) instead of oscillating" \
                 % (wander_step, min(tail), max(tail))
+
+
+# input cycles of a block with two protocol errors (a preamble length of 0 and burst_end
+# in the preamble), and of a block with burst_end alone, which closes that burst or is an
+# error outside a burst
+TWO_ERRORS = (True, [0] * 24, True, True, 0)
+END = (True, [0] * 24, False, True, 0)
+SHORT_BURST = [(True, [0] * 24, True, False, 1), (True, [0] * 24, False, True, 1)]
+
+
+# The block at the ports in one step() is framed in the next, so the write that meets its
+# errors goes before that step.
+def counted(model, address, start, cycles, write_before=None):
+    model.counters[address] = start
+    for index, cycle in enumerate(cycles):
+        if index == write_before:
+            model.write_register(address, 0x1234)
+        model.step(*cycle)
+    run(model, [])
+    return model.counters[address]
+
+
+def test_counters_saturate(progress):
+    for start, expected in ((0xFFFC, 0xFFFE), (0xFFFD, 0xFFFF), (0xFFFE, 0xFFFF), (0xFFFF, 0xFFFF)):
+        value = counted(BrxModel(datapath=False), ERRORS, start, [TWO_ERRORS, END])
+        progress("ERRORS %04X and two errors in one cycle: %04X" % (start, value))
+        assert value == expected, "ERRORS %04x plus two gives %04x" % (start, value)
+    for start, expected in ((0xFFFE, 0xFFFF), (0xFFFF, 0xFFFF)):
+        value = counted(BrxModel(datapath=False), ERRORS, start, [END])
+        assert value == expected, "ERRORS %04x plus one gives %04x" % (start, value)
+
+    # a write in the cycle of the events leaves their number, also from 0xFFFF
+    value = counted(BrxModel(datapath=False), ERRORS, 0xFFFF, [TWO_ERRORS, END], write_before=1)
+    progress("ERRORS FFFF written in the cycle of two errors: %04X" % value)
+    assert value == 2, "ERRORS written with two errors in the cycle reads %04x" % value
+    value = counted(BrxModel(datapath=False), ERRORS, 0xFFFF, [TWO_ERRORS, END, ()], write_before=2)
+    assert value == 0, "ERRORS written after the errors reads %04x" % value
+
+    # 17 bursts: 16 queued and one refused, at OVERFLOWS 0xFFFF with and without a write
+    # in the cycle of the refusal
+    bursts = SHORT_BURST * (QUEUE_DEPTH + 1)
+    for write_before, expected in ((None, 0xFFFF), (2 * QUEUE_DEPTH + 1, 1)):
+        model = BrxModel(datapath=False)
+        model.write_register(CONTROL, control(3, payload_adapt=False))
+        value = counted(model, OVERFLOWS, 0xFFFF, bursts, write_before)
+        progress("OVERFLOWS FFFF and a refused burst, write %s: %04X" % (write_before, value))
+        assert value == expected, "OVERFLOWS from ffff reads %04x" % value
+
+    # BURSTS and BLOCKS wrap on a delivered burst
+    model = BrxModel()
+    model.counters[BURSTS] = 0xFFFF
+    model.counters[BLOCKS] = 0xFFFFFFFF
+    run(model, SHORT_BURST)
+    progress("BURSTS FFFF and BLOCKS FFFFFFFF after a burst: %04X %08X"
+             % (model.counters[BURSTS], model.counters[BLOCKS]))
+    assert model.counters[BURSTS] == 0 and model.counters[BLOCKS] == 0, "BURSTS or BLOCKS saturates"
 
 
 def generate(name, folder):
