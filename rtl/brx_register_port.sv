@@ -40,6 +40,8 @@ module brx_register_port
   logic [DATA_BITS-1:0] held_read;
   logic                 take;
   logic                 confirmed;
+  logic                 spent;
+  logic                 reset_held;
 
   // bring the clk side's levels into reg_clk
   brx_synchronizer #(
@@ -51,12 +53,14 @@ module brx_register_port
     .data_out ({acknowledge_seen, ready_seen})
   );
 
-  assign take = reg_req & ready_seen & ~acknowledge_seen;
+  assign take = reg_req & ~spent & ready_seen & ~acknowledge_seen;
   assign confirmed = acknowledge_seen & ready_seen;
 
   // Raise reg_ack only once ready has stayed high for two cycles past the
   // acknowledge, so that a clk reset just after the access is seen first and
-  // the access is issued again.
+  // the access is issued again. A clk reset after reg_ack drops the request
+  // level with reg_ack, so that the clk side does not carry the acknowledged
+  // access out again once it is ready.
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
       state <= IDLE;
@@ -98,15 +102,27 @@ module brx_register_port
           end
         end
         ACKNOWLEDGE: begin
-          if (~reg_req) begin
+          if (~reg_req | ~ready_seen) begin
             state <= IDLE;
             request_level <= 1'b0;
-            reg_ack <= 1'b0;
-          end else if (~ready_seen) begin
             reg_ack <= 1'b0;
           end
         end
       endcase
+    end
+  end
+
+  // A reg_req level is spent once its access is acknowledged, or when it is
+  // high at the first reg_clk edge of a register-port reset, and stays spent
+  // until reg_req is seen low. A spent level starts no access, so neither
+  // reset makes the front end carry out an acknowledged or cut access again
+  // or acknowledge it in place of the next one.
+  always_ff @(posedge reg_clk) begin
+    reset_held <= reg_reset;
+    if (~reg_req) begin
+      spent <= 1'b0;
+    end else if (reg_reset ? ~reset_held : (state == CONFIRM_SECOND) & confirmed) begin
+      spent <= 1'b1;
     end
   end
 
