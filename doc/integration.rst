@@ -54,8 +54,10 @@ Clocks
 ------
 
 ``clk`` runs at 1.0625 GHz (941 ps) and ``reg_clk`` at 250 MHz (4 ns). The
-two are asynchronous, and the block synchronizes everything that passes
-between them, so you need no phase or frequency relation. The block's
+two are asynchronous and need no phase relation. The block synchronizes
+everything that passes between them, and the register port's crossing and
+its reset windows hold at these rated frequencies (specification, Register
+port and resets). The block's
 timing takes 30 ps of setup and 8 ps of hold uncertainty on each clock, and
 your clock's jitter and skew to the block must stay within that. In shift
 mode both clocks run at 100 MHz under the same names.
@@ -113,8 +115,10 @@ Training delays the payload, and the lag that builds up in the ring drains
 only in cycles without ``adc_valid``. The upstream scheduler must therefore
 space the bursts. The rule, from the specification:
 
-    For a burst whose ``burst_start`` block arrives while earlier bursts still
-    hold ``L`` unread payload blocks, the ring peaks when its payload starts,
+    Let ``L`` be the number of read cycles that earlier bursts still owe when
+    a burst's ``burst_start`` block arrives: their unread payload blocks, and
+    for a burst that has not reached its payload also its remaining pass reads
+    and ``D`` waits. The ring then peaks when the new burst's payload starts,
     at about::
 
         L + (N - 1) * P + N * D + 3
@@ -125,8 +129,6 @@ space the bursts. The rule, from the specification:
 A burst that breaks the rule overflows. It delivers no soft value and the
 OVERFLOWS counter counts it. The reference model computes the exact peak of
 any traffic, and you should run your scheduler's worst traffic through it.
-Do so in particular for runs of many short bursts, which the design review
-(finding P1) shows can overflow while each burst keeps to the rule.
 
 Scan
 ----

@@ -57,7 +57,7 @@ Soft-value output
 Each payload block comes out once, in order, with ``soft_valid`` high for
 one cycle. ``soft_first`` marks the first payload block of a burst and
 ``soft_last`` the block that carried ``burst_end``. Both are high together
-for a one-block payload. Preamble blocks never come out. There is no
+for a one-block payload, and both are 0 while ``soft_valid`` is 0. Preamble blocks never come out. There is no
 back-pressure.
 
 With no lag in the ring (every earlier block already read), the block that
@@ -84,7 +84,9 @@ An access is a four-phase handshake, sampled on the rising edge of
 4. The block lowers ``reg_ack``. You may raise ``reg_req`` again in the
    next cycle.
 
-An access takes about 6 ``reg_clk`` cycles from request to acknowledge.
+At 1.0625 GHz and 250 MHz, ``reg_ack`` rises at the fifth to eighth
+``reg_clk`` edge after the edge that first samples ``reg_req`` high. It takes
+the longest when ``reg_req`` rises in the cycle after ``reg_ack`` fell.
 
 The reset inputs pass synchronizers, so ``reg_ack`` answers them a few cycles
 late. ``reg_ack`` falls within 3 ``reg_clk`` cycles after ``reg_rst_n`` falls.
@@ -189,22 +191,29 @@ Resets
 Event                                  Outcome
 =====================================  ======================================================================
 ``rst_n`` low, ``reg_rst_n`` high      The ``clk`` domain returns to its reset state: registers to their
-                                       reset values, counters to 0, the burst queue and pipeline empty, soft
-                                       outputs low. Blocks at the inputs are ignored during reset, and after
-                                       it until the next ``burst_start``. A ``burst_end`` among them after
-                                       the reset counts as a protocol error, as between bursts. The ring's
-                                       contents are forgotten. The register port gives no ``reg_ack``. An
-                                       access waiting for its acknowledge is issued again once the ``clk``
-                                       domain is ready, and then acknowledged, so that an acknowledged write
-                                       always holds.
+                                       reset values, counters to 0, the burst queue and pipeline empty. Soft
+                                       outputs are 0 from the third ``clk`` edge after the fall. Blocks at
+                                       the inputs are ignored during reset, and after it until the next
+                                       ``burst_start``. The first block that can be taken is the one sampled
+                                       at the third ``clk`` edge after the rise. A ``burst_end`` among the
+                                       ignored blocks after the reset counts as a protocol error, as between
+                                       bursts. The ring's contents are forgotten. The register port gives no
+                                       ``reg_ack``. An access waiting for its acknowledge is issued again
+                                       once the ``clk`` domain is ready, and then acknowledged, so that an
+                                       acknowledged write always holds. An access already acknowledged when
+                                       the reset reaches the front end is not issued again, even while
+                                       ``reg_req`` stays high, and ``reg_ack`` then falls.
 ``reg_rst_n`` low, ``rst_n`` high      The front end returns to idle: ``reg_ack`` and ``reg_rdata`` are 0
-                                       from the third ``reg_clk`` edge after the fall (an acknowledge
-                                       already due may rise once before), and no request is taken
-                                       during reset. An access already passed to
-                                       the ``clk`` side may take effect but is not acknowledged. Traffic,
-                                       registers and counters are not affected. After reset the front end
-                                       takes a new request once the ``clk`` side has dropped its
-                                       acknowledge for the old one.
+                                       from the third ``reg_clk`` edge after the fall (an acknowledge already
+                                       due may rise once before), and no request is taken during reset. Raise
+                                       a new request no earlier than that third edge, because an acknowledge
+                                       before it belongs to the access that the reset cut. An access already
+                                       passed to the ``clk`` side may take effect but is not acknowledged.
+                                       Traffic, registers and counters are not affected. A ``reg_req`` that
+                                       is high at the third edge starts no access until it has been low, so
+                                       you request a cut access again by a new rise of ``reg_req``. After
+                                       reset the front end takes a new request once the ``clk`` side has
+                                       dropped its acknowledge for the old one.
 Both low                               Both of the above.
 =====================================  ======================================================================
 

@@ -447,6 +447,13 @@ acknowledge therefore means that the access took effect after the last
 when ``rst_n`` fell, within the window that the interface document gives. Writes and reads are idempotent, so a
 repeated access is harmless.
 
+A ``reg_req`` level starts one access. The level is spent once its access is
+acknowledged, or when it is still high at the first ``reg_clk`` edge of a
+``reg_rst_n`` reset, and a spent level starts no access until ``reg_req`` has
+been low. If ready falls after ``reg_ack`` rose, the front end lowers
+``reg_ack`` and its request together, so the ``clk`` side does not carry the
+acknowledged access out again once it is ready.
+
 The crossing relies on two timing facts of the two clocks, which hold at
 1.0625 GHz and 250 MHz with the four-cycle minimum reset. Ready stays low
 for at least 20 ``clk`` cycles (18.8 ns), so ``reg_clk`` samples it low at
