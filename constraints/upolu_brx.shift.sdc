@@ -34,8 +34,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Scan enable
-# Hold scan_en high, because every flop takes its scan input while shifting.
-set_case_analysis 1 [get_ports scan_en]
+# Hold every scan flop's SE pin high, because every flop takes its scan input
+# while shifting. The clock gates' SE pins are held low instead of high,
+# because OpenSTA passes no clock through a gate whose SE is held high and
+# would leave every gated flop unclocked. The gate's clock arc is the same
+# either way, so the gated flops are timed as they shift.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == SE"]
 
 # Drivers and loads
 # Every input is driven by a BUFx4 in the neighbouring block, and every
@@ -54,6 +59,12 @@ set_input_delay {*}$outside -max 4000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 4000 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+
+# scan_en comes through the same test routing and is held for the whole
+# shift, so it takes the scan inputs' budget. Every SE pin that it reaches is
+# held above, so the delay gives the port its clock and times no path.
+set_input_delay {*}$outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 set outside [at_mean_arrival reg_clk]
 set_input_delay {*}$outside -max 4000 [get_ports {scan_in[8]}]

@@ -14,16 +14,6 @@ set block [ord::get_db_block]
 # endpoint, so any warning captured here fails the check.
 sta::redirect_string_begin
 read_sdc constraints/upolu_brx.$mode.sdc
-
-# OpenSTA passes no clock through a clock gate whose SE is held at 1, which
-# would leave every gated flop unclocked in shift mode. Hold the flops' SE
-# pins at 1 instead, and the gates' at 0, which passes the clock just the
-# same for this check.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-    set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == SE"]
-}
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set report [sta::redirect_string_end]
 puts $report

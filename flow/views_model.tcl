@@ -17,8 +17,7 @@ read_spef -corner $corner $::env(VIEWS_SPEF)
 # write_timing_model adds the clock port's driver delay to every arc, about
 # 25 ps at SS, so the model is written from a copy without set_driving_cell.
 # The model serves shift mode too, since the functional constraints time the
-# scan ports. With scan_en held high, OpenSTA passes no clock through the
-# clock gates, and a shift-mode model would lose the ports of gated chains.
+# scan ports.
 set file [open constraints/upolu_brx.func.sdc]
 set lines [split [read $file] \n]
 close $file

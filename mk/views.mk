@@ -77,8 +77,8 @@ $(VIEWS_WORK)/checked: $(VIEW_FILES) $(VIEWS_WORK)/check.stamp
 	@echo "Views: all views in $(VIEWS) read back"
 
 # Compare the models' port timing with the block's
-# Every timed port is compared in functional mode, and the scan ports of the
-# ungated chains in shift mode. COMPARE_PORTS=listed compares 17 ports in
+# Every timed port is compared in functional mode, and every scan port in
+# shift mode. COMPARE_PORTS=listed compares 17 ports in
 # functional mode instead and prints their table.
 COMPARE_PORTS ?= all
 views-compare: $(VIEWS_WORK)/checked

@@ -93,16 +93,9 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
 }
 
 # Read the constraints
-# In shift mode OpenSTA passes no clock through a clock gate whose test
-# enable is held high, so the gated registers stay unconstrained there and
-# only the other checks of check_setup apply. Sign-off times them.
 read_sdc $views/upolu_brx.$mode.sdc
 set report $views/work/check_$mode.setup.txt
-if {$mode eq "shift"} {
-    check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks > $report
-} else {
-    check_setup -verbose > $report
-}
+check_setup -verbose > $report
 if {[file size $report] > 0} {
     fail "check_setup finds problems with the $mode constraints, see $report"
 } else {

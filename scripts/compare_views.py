@@ -10,14 +10,12 @@ views, work = sys.argv[1], sys.argv[2]
 os.makedirs(work, exist_ok=True)
 
 # Ports compared in each mode
-# In shift mode OpenSTA leaves the chains behind clock gates untimed, so
-# only the ungated chains 2 and 8 are compared there.
 cases = {
     "func": ["adc_data[0]", "adc_data[191]", "adc_valid", "burst_start", "burst_preamble[0]",
              "soft_data[0]", "soft_data[95]", "soft_valid", "reg_req", "reg_addr[0]",
              "reg_wdata[0]", "reg_ack", "reg_rdata[0]", "scan_in[0]", "scan_in[8]",
              "scan_out[0]", "scan_out[8]"],
-    "shift": ["scan_in[2]", "scan_in[8]", "scan_out[2]", "scan_out[8]"],
+    "shift": [f"scan_{side}[{chain}]" for side in ("in", "out") for chain in range(9)],
 }
 corners = ["ss", "ff"]
 failures = []
