@@ -1,5 +1,8 @@
 # Upolu-BRX release 1.1
 
+# The Makefile of commit 3652fed includes this file. The sources now hold the
+# patches below, so no later Makefile includes it.
+
 RELEASE_1_1 := build/release_1_1
 RELEASE_1_1_BUILD := build/$(DESIGN)_1_1
 RELEASE_1_1_FOLDERS := rtl model tb tests sim doc

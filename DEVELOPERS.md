@@ -40,17 +40,14 @@ start detailed routing only with no overflow and timing nearly met.
 
 ## Sign-off and records
 
-`make signoff` builds the three databases (the closed one, the leakage
-recovery and the release 1.1 counter ECO on it) and runs `signoff run` on
-each configuration in `signoff/`, then the project's own checks. Release
-1.1's RTL, model and bench are release 1.0's with the patches in `eco/`
-applied to a copy in `build/release_1_1` by `make release-1-1`; edit a
-copy and make the patch again with `diff -u`, never the release 1.0 files.
-The counter ECO's route releases held nets whose wires block it, and lists
-them. A rebuild can release others, and the `frozen` check of
-`signoff/upolu_brx_1_1.toml` then names them until the configuration is
-brought up to date: `make eco-1-1-released` prints the released nets of a
-build in the form of its except list. Give a partial run its own folder, since each run
+`make signoff` builds the two databases (the closed one and the leakage
+recovery on it), runs `signoff run` on `signoff/upolu_brx.toml` and
+`signoff/upolu_brx_leakage.toml`, then the project's own checks. The
+sources hold release 1.1's counter change. Release 1.1's counter ECO on
+release 1.0's database (`mk/release_1_1.mk`, the `eco/counters_*` stages,
+the patches `eco/release_1_1_*.patch`, `scripts/released_nets.py` and
+`signoff/upolu_brx_1_1.toml`) stays in the tree outside the build and CI,
+and runs at commit 3652fed, where `make signoff` builds it. Give a partial run its own folder, since each run
 empties it:
 
     signoff run signoff/upolu_brx.toml --only timing --out build/signoff_timing
