@@ -210,8 +210,8 @@ Event                                  Outcome
                                        before it belongs to the access that the reset cut. An access already
                                        passed to the ``clk`` side may take effect but is not acknowledged.
                                        Traffic, registers and counters are not affected. A ``reg_req`` that
-                                       is high at the third edge starts no access until it has been low, so
-                                       you request a cut access again by a new rise of ``reg_req``. After
+                                       has stayed high since the fall starts no access until it has been low,
+                                       so you request a cut access again by a new rise of ``reg_req``. After
                                        reset the front end takes a new request once the ``clk`` side has
                                        dropped its acknowledge for the old one.
 Both low                               Both of the above.

@@ -448,9 +448,9 @@ when ``rst_n`` fell, within the window that the interface document gives. Writes
 repeated access is harmless.
 
 A ``reg_req`` level starts one access. The level is spent once its access is
-acknowledged, or when it is still high at the first ``reg_clk`` edge of a
-``reg_rst_n`` reset, and a spent level starts no access until ``reg_req`` has
-been low. If ready falls after ``reg_ack`` rose, the front end lowers
+acknowledged, or when it has stayed high from the fall of ``reg_rst_n`` to
+the first ``reg_clk`` edge that the reset acts on, the third after the fall.
+A spent level starts no access until ``reg_req`` has been low. If ready falls after ``reg_ack`` rose, the front end lowers
 ``reg_ack`` and its request together, so the ``clk`` side does not carry the
 acknowledged access out again once it is ready.
 

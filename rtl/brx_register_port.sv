@@ -42,6 +42,7 @@ module brx_register_port
   logic                 confirmed;
   logic                 spent;
   logic                 reset_held;
+  logic [1:0]           request_low;
 
   // bring the clk side's levels into reg_clk
   brx_synchronizer #(
@@ -112,16 +113,18 @@ module brx_register_port
     end
   end
 
-  // A reg_req level is spent once its access is acknowledged, or when it is
-  // high at the first reg_clk edge of a register-port reset, and stays spent
-  // until reg_req is seen low. A spent level starts no access, so neither
-  // reset makes the front end carry out an acknowledged or cut access again
-  // or acknowledge it in place of the next one.
+  // A reg_req level is spent once its access is acknowledged, or when it has
+  // stayed high since reg_rst_n fell, and stays spent until reg_req is seen
+  // low. A spent level starts no access, so neither reset makes the front end
+  // carry out an acknowledged or cut access again or acknowledge it in place
+  // of the next one. The first edge of the reset is the third after the fall,
+  // so a low sampled at either of the two edges before it counts too.
   always_ff @(posedge reg_clk) begin
     reset_held <= reg_reset;
+    request_low <= {request_low[0], ~reg_req};
     if (~reg_req) begin
       spent <= 1'b0;
-    end else if (reg_reset ? ~reset_held : (state == CONFIRM_SECOND) & confirmed) begin
+    end else if (reg_reset ? ~reset_held & ~|request_low : (state == CONFIRM_SECOND) & confirmed) begin
       spent <= 1'b1;
     end
   end
