@@ -90,8 +90,8 @@ synchronous reset, so the clocks must run during reset. Hold each reset low
 for at least four cycles of its own clock (3.8 ns for ``rst_n``, 16 ns for
 ``reg_rst_n``).
 
-At power-up, start both clocks, assert both resets, and release them in
-either order. The register port gives no ``reg_ack`` until 16 ``clk`` cycles
+At power-up, start both clocks, hold ``reg_req`` low, assert both resets,
+and release them in either order. The register port gives no ``reg_ack`` until 16 ``clk`` cycles
 after the ``clk`` domain leaves reset. An access that you start earlier
 simply waits, so a read of ID (0x4252_5801) tells you that the block is
 ready. Blocks at the inputs are ignored during a ``clk`` reset and until the

@@ -217,8 +217,8 @@ Event                                  Outcome
 Both low                               Both of the above.
 =====================================  ======================================================================
 
-A reset must be held for at least four cycles of its clock, with the clock
-running. ``rst_n`` and ``reg_rst_n`` may be asserted and released at any
+A reset must be held for at least four cycles of its clock and, once
+released, stay high for at least two, with the clock running. ``rst_n`` and ``reg_rst_n`` may be asserted and released at any
 time, independently.
 
 Scan

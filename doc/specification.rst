@@ -450,21 +450,27 @@ repeated access is harmless.
 A ``reg_req`` level starts one access. The level is spent once its access is
 acknowledged, or when it has stayed high from the fall of ``reg_rst_n`` to
 the first ``reg_clk`` edge that the reset acts on, the third after the fall.
-A spent level starts no access until ``reg_req`` has been low. If ready falls after ``reg_ack`` rose, the front end lowers
+A spent level starts no access until ``reg_req`` has been low. If ready
+falls after ``reg_ack`` rose, the front end lowers
 ``reg_ack`` and its request together, so the ``clk`` side does not carry the
 acknowledged access out again once it is ready.
 
 The crossing relies on two timing facts of the two clocks, which hold at
 1.0625 GHz and 250 MHz with the four-cycle minimum reset. Ready stays low
 for at least 20 ``clk`` cycles (18.8 ns), so ``reg_clk`` samples it low at
-least twice. ``reg_rst_n`` stays low for at least four ``reg_clk`` cycles
+least twice, and a request level that the front end lowers on the first
+such sample is low in ``clk`` within about 14 ns of the fall of ready, before
+ready rises again. ``reg_rst_n`` stays low for at least four ``reg_clk`` cycles
 (16 ns), so ``clk`` samples the request level low at least twice before the
 front end can raise it again.
 
 Each reset input passes a two-flop reset synchronizer in its own domain,
 and every control flop takes a synchronous reset from it. The held address,
-data and read data have no reset, as stated above. A reset must be held low for
-at least four cycles of its clock, and both clocks run during reset.
+data and read data have no reset, as stated above. Nor have the spent mark
+and the two samples of ``reg_req`` that it keeps, since they must outlast a
+register-port reset. A reset must be held low for at least four cycles of
+its clock and, once released, stay high for at least two, and both clocks
+run during reset.
 
 Clock gating
 ------------
