@@ -50,7 +50,9 @@
       "+test=registers",
       "+test=reset_clk",
       "+test=reset_reg",
-      "+test=counters"
+      "+test=counters",
+      "+test=reset_reg_held",
+      "+test=reset_clk_held"
     ]
   },
   "spec": "doc/specification.rst",

@@ -501,6 +501,37 @@ after the floorplan. Eight chains run on ``clk`` and one on ``reg_clk``. No
 chain mixes clocks and none ends on a synchronizer's first stage. In shift
 mode both clocks run at 100 MHz. The SRAMs are not scanned.
 
+Requests held across a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bench run reset_reg_held checks ``reg_rst_n`` against a request that stays
+high. The master keeps ``reg_req`` of a LEVEL write high after its
+acknowledge, ``reg_rst_n`` falls 1 ns after the ``reg_clk`` edge that follows
+the rise of ``reg_ack``, and the master lowers ``reg_req`` 0 to 16 cycles
+later. It then makes the next access, a TAP_INIT write, a read of ID, or a
+read of ERRORS while every ``clk`` cycle carries a protocol error. The run
+fails if ``reg_ack`` rises again for the held write, if the next access gives
+other data than the model or a count from outside its own cycles, or if it
+is acknowledged more than one cycle sooner than on the idle port. A few
+points, some with ``reg_rst_n`` 4 ns later, raise the next request before the
+third edge after the fall. That is outside the interface's advice, and such
+a request is checked only for being carried out and acknowledged after the
+reset. The run then raises a request 1, 5 or 9 ns before ``reg_rst_n`` falls
+and keeps it high for 40 cycles after the reset, or lowers it for one cycle
+during the reset. It fails if ``reg_ack`` rises for that request before it
+has been low, or if the access raised again does not give its own value or
+count. A point whose next request rises before ``reg_rst_n`` falls, or whose
+cut request is acknowledged before the reset acts, fails as a bad sequence.
+
+Bench run reset_clk_held checks ``rst_n`` after an acknowledged write whose
+request is still high. It writes CONTROL, STEP, LEVEL and TAP_INIT in turn,
+``rst_n`` falls 0.5, 2 or 3.5 ns after ``reg_ack`` rose and stays low for 4, 6
+or 8 ``clk`` cycles, and the master lowers ``reg_req`` 4 to 12 cycles later.
+The register must then read its reset value, because the write took effect
+before the reset and must not be carried out again once the ``clk`` domain
+is ready. A point in which ``reg_req`` fell before ``rst_n`` fails as a bad
+sequence.
+
 Mutants that no testbench can kill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -46,12 +46,31 @@ OP_LATENCY = 0x0E
 OP_WATCHDOG = 0x0F
 OP_SOFT_LAPS = 0x10
 OP_READ_CLEARED = 0x11
+OP_RESET_REG_HELD = 0x12
+OP_RESET_CLK_HELD = 0x13
+OP_RESET_REG_CUT = 0x14
 OP_END = 0xFF
 
 # reset timing modes
 AT_CYCLE = 0
 AT_REQUEST = 1
 AT_ACKNOWLEDGE = 2
+
+# access that follows a request held across reg_rst_n
+NEXT_WRITE = 0
+NEXT_READ = 1
+NEXT_COUNT = 2
+
+# access cut by reg_rst_n and requested again
+CUT_WRITE = 0
+CUT_COUNT_READ = 1
+CUT_COUNT_CLEAR = 2
+
+# reg_rst_n 1 ns after the edge that follows the rise of reg_ack, or 1 ns after a request
+# rose, and how long a cut request stays high after the reset
+HELD_FALL_PS = 5000
+CUT_FALL_PS = 1000
+CUT_HIGH_CYCLES = 40
 
 FULL = 0xFFFFFFFF
 
@@ -197,6 +216,50 @@ class Case:
         self.command(OP_READ, address, self.model.read_register(address) & mask, mask)
         self.total_cycles += 40
 
+    # reg_rst_n after the acknowledge of a write whose request is still high, then the next
+    # access. The bench checks a counter read as the next access against its own cycles.
+    def held_reg_command(self, next_kind, delay, first_address, first_data, next_address,
+                         next_data=0, previous=0, hold=4, offset_ps=HELD_FALL_PS):
+        first_after = next_after = 0
+        if next_kind != NEXT_COUNT:
+            first_after = self.model.read_register(first_address)
+            next_after = self.model.read_register(next_address)
+        self.command(OP_RESET_REG_HELD, first_address | next_address << 16, first_data,
+                     first_after, next_data, next_after, previous, offset_ps,
+                     mode=next_kind | delay << 8 | hold << 16)
+
+    def reset_reg_held(self, next_kind, delay, first_address, first_data, next_address,
+                       next_data=0, previous=0, hold=4, offset_ps=HELD_FALL_PS):
+        if next_kind == NEXT_WRITE:
+            self.model.write_register(next_address, previous)
+        self.model.write_register(first_address, first_data)
+        if next_kind == NEXT_WRITE:
+            self.model.write_register(next_address, next_data)
+        self.held_reg_command(next_kind, delay, first_address, first_data, next_address,
+                              next_data, previous, hold, offset_ps)
+        self.total_cycles += 400
+
+    # reg_rst_n while a request raised before it is still high, then the access raised again
+    # after reg_req has been low for one cycle, 40 cycles after the reset or at an edge of it.
+    # The bench checks a counter against its own cycles.
+    def cut_reg_command(self, kind, edges, address, data=0, after=0, hold=4, low_edge=0):
+        self.command(OP_RESET_REG_CUT, address, data, after, CUT_FALL_PS, CUT_HIGH_CYCLES,
+                     low_edge, mode=kind | edges << 8 | hold << 16)
+
+    def reset_reg_cut(self, edges, address, data, low_edge=0):
+        self.model.write_register(address, data)
+        self.cut_reg_command(CUT_WRITE, edges, address, data, self.model.read_register(address),
+                             low_edge=low_edge)
+        self.total_cycles += 600
+
+    # rst_n after the acknowledge of a write whose request is still high
+    def reset_clk_held(self, delay, hold, offset_ps, address, data):
+        self.model.write_register(address, data)
+        self.model.reset()
+        self.command(OP_RESET_CLK_HELD, address, data, self.model.read_register(address),
+                     offset_ps, mode=delay << 8 | hold << 16)
+        self.total_cycles += 400
+
     def configure(self, **registers):
         names = {"control": CONTROL, "step": STEP, "level": LEVEL, "tap_init": TAP_INIT}
         for name, value in registers.items():
@@ -294,6 +357,13 @@ class Case:
                          fields.get("after", 0), fields.get("mask", FULL),
                          mode=fields["mode"] | int(fields.get("is_write", False)) << 4
                          | fields.get("linger", 0) << 8)
+        elif op.kind == "reset_reg_held":
+            self.held_reg_command(NEXT_COUNT, fields["delay"], fields["address"], fields["data"],
+                                  fields["address"], hold=fields.get("hold", 4),
+                                  offset_ps=fields.get("offset_ps", HELD_FALL_PS))
+        elif op.kind == "reset_reg_cut":
+            self.cut_reg_command(fields["access"], fields["edges"], fields["address"], FULL,
+                                 low_edge=fields.get("low_edge", 0))
         else:
             raise ValueError(op.kind)
 
@@ -1186,6 +1256,114 @@ def case_reset_reg():
     return case
 
 
+HELD_DELAYS = range(3, 17)
+HELD_IN_RESET_DELAYS = range(0, 3)
+HELD_IN_RESET_FALLS_PS = (HELD_FALL_PS, HELD_FALL_PS + 4000)
+HELD_TAP_INIT = 0x3B390C35
+HELD_COUNT_DELAYS = (4, 8, 9, 10, 11, 12, 13, 14, 16)
+HELD_COUNT_CYCLES = 700
+HELD_COUNT_AT = 100
+CUT_EDGES = range(0, 3)
+CUT_LOW_EDGES = (2, 3)
+
+
+def case_reset_reg_held():
+    case = Case("reset_reg_held", 1212, "reset_reg_held: reg_req held")
+    rng = case.rng
+
+    # The master keeps reg_req high after the acknowledge of a LEVEL write, reg_rst_n falls
+    # 1 ns after the next edge, and reg_req falls a number of cycles after that edge. The
+    # next access is a TAP_INIT write or a read of ID.
+    def sweep(delays, offset_ps=HELD_FALL_PS):
+        for next_kind, name in ((NEXT_WRITE, "write"), (NEXT_READ, "read")):
+            case.note("reset_reg_held: then a %s" % name)
+            for delay in delays:
+                level = int(rng.integers(0, 1 << 13)) & WRITE_MASKS[LEVEL]
+                if next_kind == NEXT_WRITE:
+                    previous = (RESET_VALUES[TAP_INIT], tap_init(3, 20, -4, 1))[delay % 2]
+                    case.reset_reg_held(NEXT_WRITE, delay, LEVEL, level, TAP_INIT, HELD_TAP_INIT,
+                                        previous, offset_ps=offset_ps)
+                else:
+                    case.reset_reg_held(NEXT_READ, delay, LEVEL, level, ID, offset_ps=offset_ps)
+            read_all(case)
+
+    sweep(HELD_DELAYS)
+
+    # The same with a clear of ERRORS while every clk cycle carries a protocol error, so the
+    # read after the reset counts every error since the acknowledge of the clear.
+    blocks = random_channel(rng).render(1)
+    for delay in HELD_COUNT_DELAYS:
+        case.note("reset_reg_held: counter, %d" % delay)
+        op = Op(HELD_COUNT_AT, "reset_reg_held", delay=delay, address=ERRORS, data=FULL)
+        case.segment(error_cycle(blocks, 1), [op], repeat=HELD_COUNT_CYCLES)
+        case.write(ERRORS, 0)
+        case.read(ERRORS)
+    read_all(case)
+
+    # With reg_req lowered at most two cycles after that edge, and reg_rst_n 1 ns after it or
+    # one cycle later, the next request is first sampled at the second to fifth edge after the
+    # fall. One that the third edge or an earlier one samples was raised before that edge,
+    # outside the interface's advice, but it rose after the fall, so it must be taken after
+    # the reset.
+    case.note("reset_reg_held: in reset")
+    for offset_ps in HELD_IN_RESET_FALLS_PS:
+        sweep(HELD_IN_RESET_DELAYS, offset_ps)
+
+    # The master raises a request on an idle port and reg_rst_n falls 1 ns later, or one or two
+    # cycles after that, before the acknowledge can rise. The level stays high for 40 cycles
+    # after the reset and must start nothing, and the access is then raised again. Its write
+    # is a TAP_INIT value, or a clear of ERRORS during errors, and its read one of ERRORS.
+    case.note("reset_reg_held: cut write")
+    for edges in CUT_EDGES:
+        case.reset_reg_cut(edges, TAP_INIT, int(rng.integers(0, 1 << 30)) & WRITE_MASKS[TAP_INIT])
+    read_all(case)
+    for kind, name in ((CUT_COUNT_READ, "read"), (CUT_COUNT_CLEAR, "clear")):
+        for edges in CUT_EDGES:
+            case.note("reset_reg_held: cut %s %d" % (name, edges))
+            op = Op(HELD_COUNT_AT, "reset_reg_cut", access=kind, edges=edges, address=ERRORS)
+            case.segment(error_cycle(blocks, 1), [op], repeat=HELD_COUNT_CYCLES)
+            case.write(ERRORS, 0)
+            case.read(ERRORS)
+
+    # The same request lowered for one cycle in the reset, so that the second or third edge
+    # after the fall samples it low. It has then been low, so it must be taken after the reset.
+    case.note("reset_reg_held: low write")
+    for low_edge in CUT_LOW_EDGES:
+        case.reset_reg_cut(0, TAP_INIT, int(rng.integers(0, 1 << 30)) & WRITE_MASKS[TAP_INIT],
+                           low_edge)
+    for low_edge in CUT_LOW_EDGES:
+        case.note("reset_reg_held: low read %d" % low_edge)
+        op = Op(HELD_COUNT_AT, "reset_reg_cut", access=CUT_COUNT_READ, edges=0, address=ERRORS,
+                low_edge=low_edge)
+        case.segment(error_cycle(blocks, 1), [op], repeat=HELD_COUNT_CYCLES)
+        case.write(ERRORS, 0)
+        case.read(ERRORS)
+    read_all(case)
+    return case
+
+
+HELD_CLK_REGISTERS = ((CONTROL, 0x00000006), (STEP, 0x00000102), (LEVEL, 0x00000C14),
+                      (TAP_INIT, 0x02130300))
+HELD_CLK_HOLDS = (4, 6, 8)
+HELD_CLK_DELAYS = (4, 5, 8, 12)
+HELD_CLK_OFFSETS = (500, 2000, 3500)
+
+
+def case_reset_clk_held():
+    case = Case("reset_clk_held", 1313, "reset_clk_held: reg_req held")
+
+    # rst_n within a reg_clk cycle after the acknowledge of a write, with reg_req still high
+    # until a number of cycles after it, then a read of the register
+    for address, data in HELD_CLK_REGISTERS:
+        case.note("reset_clk_held: %04X" % address)
+        for hold in HELD_CLK_HOLDS:
+            for delay in HELD_CLK_DELAYS:
+                for offset in HELD_CLK_OFFSETS:
+                    case.reset_clk_held(delay, hold, offset, address, data)
+        read_all(case)
+    return case
+
+
 COUNTER_TOP = 0xFFFF
 LAP_CYCLES = 17
 LAP_BURSTS = 8
@@ -1418,7 +1596,7 @@ def case_counters():
 
 
 CASES = ["workload", "passes", "silence", "wander", "nlms", "spacing", "registers", "reset_clk",
-         "reset_reg", "counters"]
+         "reset_reg", "counters", "reset_reg_held", "reset_clk_held"]
 
 
 def build(name):

@@ -21,11 +21,24 @@ module upolu_brx_tb;
   localparam int OP_WATCHDOG = 'h0F;
   localparam int OP_SOFT_LAPS = 'h10;
   localparam int OP_READ_CLEARED = 'h11;
+  localparam int OP_RESET_REG_HELD = 'h12;
+  localparam int OP_RESET_CLK_HELD = 'h13;
+  localparam int OP_RESET_REG_CUT = 'h14;
   localparam int OP_END = 'hFF;
 
   localparam int AT_CYCLE = 0;
   localparam int AT_REQUEST = 1;
   localparam int AT_ACKNOWLEDGE = 2;
+
+  // access that follows a request held across reg_rst_n
+  localparam int NEXT_WRITE = 0;
+  localparam int NEXT_READ = 1;
+  localparam int NEXT_COUNT = 2;
+
+  // access cut by reg_rst_n and requested again
+  localparam int CUT_WRITE = 0;
+  localparam int CUT_COUNT_READ = 1;
+  localparam int CUT_COUNT_CLEAR = 2;
 
   // case memories
   localparam int STIM_DEPTH = 32768;
@@ -150,6 +163,7 @@ module upolu_brx_tb;
   real clk_reset_rise = -1.0;
   real reg_reset_fall = 0.0;
   real ack_rise = 0.0;
+  int ack_rise_cycle = 0;
   int ack_rises = 0;
 
   always @(posedge rst_n) clk_reset_rise = $realtime;
@@ -157,6 +171,7 @@ module upolu_brx_tb;
   // no acknowledge while either domain is in reset, nor before ready returns
   always @(posedge reg_ack) begin
     ack_rise = $realtime;
+    ack_rise_cycle = cycle;
     ack_rises++;
     if (!rst_n && $realtime > clk_reset_fall + CLK_GRACE)
       fail($sformatf("reg_ack rose %0.3f ns into a clk reset", $realtime - clk_reset_fall));
@@ -321,8 +336,10 @@ module upolu_brx_tb;
   logic [31:0] access_data;
   real access_request_time;
   real access_ack_time;
+  real access_release_time;
   int access_request_cycle;
   int access_ack_cycle;
+  int access_rises;
   bit access_acked;
 
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -377,6 +394,57 @@ module upolu_brx_tb;
         fail($sformatf("reg_ack stays high after %04h", address));
     end while (reg_ack !== 1'b0);
     request_raised = 1'b0;
+  endtask
+
+  // The access task drives the port at the rising edge of reg_clk, which Icarus shows to the
+  // block at the next edge and Verilator can show at the same edge. A sequence whose cycles must
+  // hold against a reset drives the port and samples reg_ack at the falling edge instead, where
+  // the block never samples or changes them.
+  task automatic wait_ack(input logic level, input string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > ACK_TIMEOUT && level)
+        fail($sformatf("no reg_ack for %s", what));
+      if (waited > ACK_TIMEOUT && !level)
+        fail($sformatf("reg_ack stays high after %s", what));
+    end while (reg_ack !== level);
+  endtask
+
+  // Access at falling edges, answering each change of reg_ack one cycle later, as a master
+  // clocked on the rising edge does. reg_req is first sampled high at the next rising edge, and
+  // low at the second rising edge plus linger after the acknowledge. access_rises counts the
+  // acknowledges until reg_ack is low.
+  task automatic clocked_access(input bit write, input logic [15:0] address,
+                                input logic [31:0] data, input int linger = 0,
+                                input bit raise_now = 1'b0);
+    string what;
+    int rises;
+    what = $sformatf("%s of %04h", write ? "write" : "read", address);
+    if (!raise_now)
+      @(negedge reg_clk);
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    access_request_time = $realtime;
+    access_request_cycle = cycle;
+    access_acked = 1'b0;
+    rises = ack_rises;
+    wait_ack(1'b1, what);
+    access_ack_time = ack_rise;
+    access_ack_cycle = ack_rise_cycle;
+    access_acked = 1'b1;
+    access_data = reg_rdata;
+    if (write && reg_rdata !== '0)
+      fail($sformatf("reg_rdata %08h with the acknowledge of a write", reg_rdata));
+    repeat (linger + 1) @(negedge reg_clk);
+    reg_req <= 1'b0;
+    access_release_time = $realtime;
+    wait_ack(1'b0, what);
+    access_rises = ack_rises - rises;
   endtask
 
   task automatic check_read(input logic [15:0] address, input logic [31:0] value,
@@ -559,6 +627,270 @@ module upolu_brx_tb;
     end
   endtask
 
+  // reg_rst_n at a fixed time after reg_ack of a write rose, while the master may still hold
+  // its request. The block samples reg_req low from the second edge after the acknowledge plus
+  // delay, and the master raises the next request in the cycle after it sees reg_ack low.
+  task automatic reset_reg_held_test(input int next_kind, input int delay, input int hold,
+                                     input int offset_ps, input logic [15:0] first_address,
+                                     input logic [31:0] first_data,
+                                     input logic [31:0] first_after,
+                                     input logic [15:0] next_address,
+                                     input logic [31:0] next_data,
+                                     input logic [31:0] next_after,
+                                     input logic [31:0] previous);
+    real latency;
+    real taken;
+    real fall;
+    int extra;
+    int first_request;
+    int first_ack;
+    int sample_edge;
+    int lowest;
+    int highest;
+    bit next_write;
+    bit fell;
+    bit early;
+    string kind;
+    string when;
+    next_write = next_kind == NEXT_WRITE;
+    kind = next_write ? "write" : "read";
+
+    // set the register, then time the same kind of access on an idle port
+    clocked_access(next_write, next_address, previous);
+    repeat (4) @(posedge reg_clk);
+    clocked_access(next_write, next_address, previous);
+    latency = access_ack_time - access_request_time;
+    repeat (4) @(posedge reg_clk);
+
+    fell = 1'b0;
+    fork
+      begin
+        clocked_access(1'b1, first_address, first_data, delay);
+        first_request = access_request_cycle;
+        first_ack = access_ack_cycle;
+        extra = access_rises - 1;
+
+        // A next request raised before the fall is an access that the reset cuts, which this
+        // sequence does not test.
+        @(negedge reg_clk);
+        if (!fell)
+          fail($sformatf("bad sequence: %s of %04h raised before reg_rst_n fell", kind,
+                         next_address));
+        clocked_access(next_write, next_address, next_data, 0, 1'b1);
+      end
+      begin
+        @(posedge reg_ack);
+        #(offset_ps / 1000.0);
+        fall = $realtime;
+        fell = 1'b1;
+        assert_reg_reset();
+        #(hold * REG_PERIOD);
+        reg_rst_n = 1'b1;
+      end
+    join
+
+    taken = access_ack_time - access_request_time;
+    sample_edge = $rtoi($ceil((access_request_time - fall) / REG_PERIOD));
+    early = sample_edge <= 3;
+    lowest = access_request_cycle - first_ack;
+    highest = access_ack_cycle - first_request + 1;
+    when = $sformatf(" first sampled at edge %0d after the fall", sample_edge);
+    if (next_kind == NEXT_COUNT)
+      when = {when, $sformatf(" (%0d to %0d counted since the clear)", lowest, highest)};
+    $display("[%0t ps] reg_rst_n %0d ps after reg_ack, reg_req low %0d cycles after it: %s of %04h%s in %0.3f ns (%0.3f idle), %08h",
+             $time, offset_ps, delay, kind, next_address, when, taken, latency, access_data);
+
+    // A request held across the reset starts nothing. The next one, if raised during the
+    // reset, is acknowledged after it, which the reset checks of reg_ack cover.
+    if (extra != 0)
+      fail($sformatf("reg_ack rose %0d more times for the write of %04h held across reg_rst_n",
+                     extra, first_address));
+
+    // A request raised after the third edge of the reset is not answered early. The crossing
+    // may take one reg_clk cycle less than on the idle port, with the phase of clk. One that
+    // the third edge or an earlier one samples is only bound to be taken after the reset.
+    if (!early && $rtoi(taken / REG_PERIOD + 0.5) < $rtoi(latency / REG_PERIOD + 0.5) - 1)
+      fail($sformatf("%s of %04h after reg_rst_n acknowledged %0.3f ns after its request, %0.3f ns on an idle port",
+                     kind, next_address, taken, latency));
+
+    // the next access gives its own data
+    if (next_kind == NEXT_READ && access_data != next_after)
+      fail($sformatf("read of %04h after reg_rst_n gave %08h, expected %08h", next_address,
+                     access_data, next_after));
+
+    // Every clk cycle of the traffic carries one error. The clear takes effect in a cycle
+    // between its request and its reg_ack, and the read gives the count of a cycle within it.
+    if (next_kind == NEXT_COUNT) begin
+      if (access_ack_cycle - segment_start >= stim_count * stim_repeat)
+        fail("traffic ended before the counter was read");
+      if (access_data < lowest || access_data > highest)
+        fail($sformatf("%04h cleared, then read after reg_rst_n, gives %0d, expected %0d to %0d",
+                       next_address, access_data, lowest, highest));
+    end
+
+    // both writes hold
+    if (next_write)
+      check_read(next_address, next_after, 32'hFFFF_FFFF);
+    if (next_kind != NEXT_COUNT)
+      check_read(first_address, first_after, 32'hFFFF_FFFF);
+  endtask
+
+  // reg_rst_n while a request raised before it is still high, offset_ps after the request rose
+  // or one or two cycles later, so before its acknowledge can rise. The level must start no
+  // access however long it stays high. The master lowers it for one cycle, high_cycles after
+  // the reset or, with low_edge set, so that that edge after the fall samples it low, and
+  // then requests the access again.
+  task automatic reset_reg_cut_test(input int cut_kind, input int edges, input int hold,
+                                    input int low_edge, input int offset_ps,
+                                    input int high_cycles, input logic [15:0] address,
+                                    input logic [31:0] data, input logic [31:0] after);
+    real raised;
+    real fall;
+    int rises;
+    int held_rises;
+    int clear_request;
+    int clear_ack;
+    int again_request;
+    int again_ack;
+    int lowest;
+    int highest;
+    bit write;
+    bit fell;
+    bit done;
+    string kind;
+    string low;
+    string counted;
+    write = cut_kind != CUT_COUNT_READ;
+    kind = write ? "write" : "read";
+
+    // clear the counter that the read gives
+    clear_request = 0;
+    clear_ack = 0;
+    if (cut_kind == CUT_COUNT_READ) begin
+      clocked_access(1'b1, address, 32'hFFFF_FFFF);
+      clear_request = access_request_cycle;
+      clear_ack = access_ack_cycle;
+    end
+    repeat (4) @(posedge reg_clk);
+
+    fell = 1'b0;
+    done = 1'b0;
+    fork
+      begin
+        @(negedge reg_clk);
+        reg_req <= 1'b1;
+        reg_write <= write;
+        reg_addr <= address;
+        reg_wdata <= data;
+        raised = $realtime;
+        rises = ack_rises;
+
+        // hold the request, then lower it for one cycle
+        if (low_edge > 0) begin
+          wait (fell);
+          repeat (low_edge - 1) @(negedge reg_clk);
+        end else begin
+          wait (done);
+          repeat (high_cycles) @(negedge reg_clk);
+        end
+        held_rises = ack_rises - rises;
+        reg_req <= 1'b0;
+        clocked_access(write, address, data);
+      end
+      begin
+        @(negedge reg_clk);
+        #(offset_ps / 1000.0 + edges * REG_PERIOD);
+        fall = $realtime;
+        fell = 1'b1;
+        assert_reg_reset();
+        #(hold * REG_PERIOD);
+
+        // An acknowledge before the reset acts belongs to an access that was already due,
+        // which this sequence does not test.
+        if (ack_rises != rises && ack_rise < fall + REG_GRACE)
+          fail($sformatf("bad sequence: reg_ack rose %0.3f ns from the fall of reg_rst_n, before the reset acted",
+                         ack_rise - fall));
+        reg_rst_n = 1'b1;
+        done = 1'b1;
+      end
+    join
+
+    again_request = access_request_cycle;
+    again_ack = access_ack_cycle;
+
+    // The access raised again gives its own data. Every clk cycle of the traffic carries one
+    // error, so a counter shows the cycle in which a read or a clear took effect.
+    case (cut_kind)
+      CUT_WRITE:
+        check_read(address, after, 32'hFFFF_FFFF);
+      CUT_COUNT_READ: begin
+        lowest = again_request - clear_ack;
+        highest = again_ack - clear_request + 1;
+      end
+      CUT_COUNT_CLEAR: begin
+        clocked_access(1'b0, address, '0);
+        lowest = access_request_cycle - again_ack;
+        highest = access_ack_cycle - again_request + 1;
+      end
+      default:
+        fail($sformatf("unknown cut access %0d", cut_kind));
+    endcase
+    low = $sformatf("high %0d cycles past the reset", high_cycles);
+    if (low_edge > 0)
+      low = $sformatf("low at edge %0d after the fall", low_edge);
+    counted = "";
+    if (cut_kind != CUT_WRITE)
+      counted = $sformatf(" (%0d to %0d counted)", lowest, highest);
+    $display("[%0t ps] reg_rst_n %0.3f ns after reg_req rose for a %s of %04h, %s: %0d reg_ack, raised again: %04h reads %08h%s",
+             $time, fall - raised, kind, address, low, held_rises, address, access_data, counted);
+
+    // nothing until the level has been low
+    if (held_rises != 0)
+      fail($sformatf("reg_ack rose %0d times for the %s of %04h held high across reg_rst_n",
+                     held_rises, kind, address));
+    if (cut_kind != CUT_WRITE && access_ack_cycle - segment_start >= stim_count * stim_repeat)
+      fail("traffic ended before the counter was read");
+    if (cut_kind == CUT_COUNT_READ && (access_data < lowest || access_data > highest))
+      fail($sformatf("read of %04h raised again after reg_rst_n gives %0d, expected %0d to %0d",
+                     address, access_data, lowest, highest));
+    if (cut_kind == CUT_COUNT_CLEAR && (access_data < lowest || access_data > highest))
+      fail($sformatf("%04h cleared again after reg_rst_n, then read, gives %0d, expected %0d to %0d",
+                     address, access_data, lowest, highest));
+  endtask
+
+  // rst_n after reg_ack of a write, before the master lowers reg_req. The write took effect
+  // before the reset, so the register reads its reset value afterwards.
+  task automatic reset_clk_held_test(input int delay, input int hold, input int offset_ps,
+                                     input logic [15:0] address, input logic [31:0] data,
+                                     input logic [31:0] after);
+    real fall;
+    real release_time;
+    fork
+      begin
+        clocked_access(1'b1, address, data, delay);
+        release_time = access_release_time;
+        clocked_access(1'b0, address, '0);
+      end
+      begin
+        @(posedge reg_ack);
+        #(offset_ps / 1000.0);
+        fall = $realtime;
+        assert_clk_reset();
+        #(hold * period_ns);
+        rst_n = 1'b1;
+      end
+    join
+
+    $display("[%0t ps] rst_n %0d ps after reg_ack for %0d cycles, reg_req low %0d cycles after it: %04h reads %08h",
+             $time, offset_ps, hold, delay, address, access_data);
+    if (fall >= release_time)
+      fail($sformatf("bad sequence: rst_n fell %0.3f ns after reg_req was lowered",
+                     fall - release_time));
+    if (access_data != after)
+      fail($sformatf("write of %08h to %04h, rst_n %0d ps after reg_ack for %0d cycles, then %04h reads %08h, expected %08h",
+                     data, address, offset_ps, hold, address, access_data, after));
+  endtask
+
   // command fields
   function automatic logic [31:0] field(input int index, input int number);
     return commands[index][32 * number +: 32];
@@ -721,6 +1053,21 @@ module upolu_brx_tb;
           reset_test(op == OP_RESET_CLK, mode & 3, 1'(mode >> 4), int'(field(index, 0) >> 16 & 32'hFF),
                      int'(field(index, 1)), field(index, 2), 16'(field(index, 3)), field(index, 4),
                      field(index, 5), field(index, 6), field(index, 7));
+        OP_RESET_REG_HELD:
+          reset_reg_held_test(mode, int'(field(index, 0) >> 16 & 32'hFF),
+                              int'(field(index, 0) >> 24 & 32'hFF), int'(field(index, 7)),
+                              16'(field(index, 1)), field(index, 2), field(index, 3),
+                              16'(field(index, 1) >> 16), field(index, 4), field(index, 5),
+                              field(index, 6));
+        OP_RESET_CLK_HELD:
+          reset_clk_held_test(int'(field(index, 0) >> 16 & 32'hFF),
+                              int'(field(index, 0) >> 24 & 32'hFF), int'(field(index, 4)),
+                              16'(field(index, 1)), field(index, 2), field(index, 3));
+        OP_RESET_REG_CUT:
+          reset_reg_cut_test(mode, int'(field(index, 0) >> 16 & 32'hFF),
+                             int'(field(index, 0) >> 24 & 32'hFF), int'(field(index, 6)),
+                             int'(field(index, 4)), int'(field(index, 5)), 16'(field(index, 1)),
+                             field(index, 2), field(index, 3));
         OP_FIGURE: begin
           $display("payload blocks delivered %0d of %0d offered", delivered, field(index, 1));
           $display("FIGURE throughput_pct %0.2f", 100.0 * delivered / field(index, 1));
@@ -742,10 +1089,14 @@ module upolu_brx_tb;
           $display("[%0t ps] soft_last %0d cycles after burst_end", $time,
                    last_soft_last - last_end_cycle);
         end
+        // $finish ends the run only after this time step, so a check that failed in it
+        // must not be followed by a pass
         OP_END: begin
-          finished = 1'b1;
-          $display("[%0t ps] %0d soft values and all register reads matched", $time, soft_checked);
-          $display("BENCH PASS");
+          if (!finished) begin
+            finished = 1'b1;
+            $display("[%0t ps] %0d soft values and all register reads matched", $time, soft_checked);
+            $display("BENCH PASS");
+          end
           $finish;
         end
         default:
