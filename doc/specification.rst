@@ -537,7 +537,7 @@ Mutants that no testbench can kill
 
 Sign-off draws its mutants from the text of each expression, so every run of
 the default draw meets the same ones. Five of them survive the testbench:
-mutants 6, 12, 16 and 22 of the draw over all modules, and mutant 95 of the
+mutants 6, 12, 16 and 22 of the draw over all modules, and mutant 96 of the
 draw in control logic. None of them changes any output, in any cycle after
 the first reset, for any input that the interface allows, so no test can
 kill them and none was added. Sign-off counts them as survivors because its
@@ -599,7 +599,7 @@ test is missing.
        Every later head gets ``view_end`` from the descriptor queue when
        the head moves on. The reset value is therefore always overwritten
        before it is read.
-   * - 95
+   * - 96
      - The training gate's registered enable is stuck at 1, so the
        estimator, the wander integrator and the NLMS engine are clocked in
        every cycle.
