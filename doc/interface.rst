@@ -218,7 +218,11 @@ Both low                               Both of the above.
 =====================================  ======================================================================
 
 A reset must be held for at least four cycles of its clock and, once
-released, stay high for at least two, with the clock running. ``rst_n`` and ``reg_rst_n`` may be asserted and released at any
+released, stay high for at least two, with the clock running. Edges after a
+change of a reset input are counted from the first edge of its clock that
+samples the new level. A change that misses the setup time of an edge is
+sampled at the next one, so where you cannot tell which edge sampled it,
+allow one edge more. ``rst_n`` and ``reg_rst_n`` may be asserted and released at any
 time, independently.
 
 Scan

@@ -447,7 +447,9 @@ acknowledge therefore means that the access took effect after the last
 when ``rst_n`` fell, within the window that the interface document gives. Writes and reads are idempotent, so a
 repeated access is harmless.
 
-A ``reg_req`` level starts one access. The level is spent once its access is
+A ``reg_req`` level starts one access, except one raised in the two
+``reg_clk`` edges before a register-port reset acts, which the front end
+may take both before and after the reset. The level is spent once its access is
 acknowledged, or when it has stayed high from the fall of ``reg_rst_n`` to
 the first ``reg_clk`` edge that the reset acts on, the third after the fall.
 A spent level starts no access until ``reg_req`` has been low. If ready
@@ -458,9 +460,9 @@ acknowledged access out again once it is ready.
 The crossing relies on two timing facts of the two clocks, which hold at
 1.0625 GHz and 250 MHz with the four-cycle minimum reset. Ready stays low
 for at least 20 ``clk`` cycles (18.8 ns), so ``reg_clk`` samples it low at
-least twice, and a request level that the front end lowers on the first
-such sample is low in ``clk`` within about 14 ns of the fall of ready, before
-ready rises again. ``reg_rst_n`` stays low for at least four ``reg_clk`` cycles
+least twice, and a request level that the front end lowers once it has
+seen ready low is low in ``clk`` within about 14 ns of the fall of ready
+(three ``reg_clk`` and two ``clk`` edges), before ready rises again. ``reg_rst_n`` stays low for at least four ``reg_clk`` cycles
 (16 ns), so ``clk`` samples the request level low at least twice before the
 front end can raise it again.
 
