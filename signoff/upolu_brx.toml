@@ -42,6 +42,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# scan_en comes through the same pads and test routing, and the shift-mode
+# constraints hold the pins that it reaches by case analysis
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # The functional ports keep their budgets while shifting
 [[timing.port]]
 name = "adc_*"
