@@ -80,7 +80,7 @@ $(BUILD)/route.stamp: FORCE
 $(BUILD)/eco.stamp: FORCE
 	$(call stamp,flow/eco_extract.tcl flow/eco.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
 $(BUILD)/final.stamp: FORCE
-	$(call stamp,flow/final.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
+	$(call stamp,flow/final.tcl flow/clock_slew.tcl flow/clock_timing.tcl flow/libraries.tcl constraints/upolu_brx.func.sdc)
 
 # Unpack the slow-corner Liberty for Yosys and ABC
 $(LIB_DIR)/unpacked:
@@ -125,6 +125,8 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/eco.stamp
 
 $(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(BUILD)/final.stamp
 	$(call run,6_final,$(OPENROAD) flow/final.tcl)
+	$(call run,6_1_clock_slew,$(OPENROAD) flow/clock_slew.tcl)
+	$(call run,6_1_timing,$(OPENROAD) flow/clock_timing.tcl)
 
 # Flow through global placement, held to the constraints and the floorplan
 ci-flow: $(BUILD)/3_2_scan.odb
