@@ -15,7 +15,7 @@ stands 2.16 um inside each edge. Its 303 north pins run from 7.260 to
 ``adc_data`` bits and then its ``soft_data`` bits, with the clock, reset and
 burst control pins in the middle. The 104 register port and scan pins are
 on M5 on the south edge, between the SRAM pairs. Every pin lies on the die
-edge. The GDS of route run 5 has this outline.
+edge. The GDS of route run 10 has this outline.
 
 Ports and budgets
 -----------------
@@ -64,7 +64,7 @@ mode both clocks run at 100 MHz under the same names.
 
 The clock insertion below runs from the clock pin to the registers' and
 SRAMs' clock pins, without your driver, on the recovered database of
-route run 5. The earliest and
+route run 10. The earliest and
 latest figures are the Liberty model's clock tree path arcs for a rising
 edge, and the mean is the mean arrival at the registers, from which the port
 budgets count.
@@ -72,10 +72,10 @@ budgets count.
 =========  ======  ==============  ===========  ==============
 Clock      Corner  Earliest (ps)   Mean (ps)    Latest (ps)
 =========  ======  ==============  ===========  ==============
-clk        SS      233.6           252.3        324.6
-clk        FF      141.4           155.0        193.3
-reg_clk    SS      52.9            56.3         59.9
-reg_clk    FF      32.3            34.8         37.3
+clk        SS      231.6           250.4        316.6
+clk        FF      139.3           153.8        185.6
+reg_clk    SS      53.2            56.7         61.3
+reg_clk    FF      32.9            35.1         38.4
 =========  ======  ==============  ===========  ==============
 
 The latest ``clk`` arrivals are at the SRAMs' clock pins.
@@ -144,8 +144,9 @@ order come with the scan definition that the stitching step writes. Hold
 ``scan_en`` at 0 in functional mode. It is static in both modes and has no
 timing arc in the Liberty model, so let it settle before the first shift
 edge. The shift-mode constraints are in
-``constraints/upolu_brx.shift.sdc``, and sign-off met them at every corner in
-route run 5.
+``constraints/upolu_brx.shift.sdc``. They hold the scan flops' SE pins at 1
+and the clock gates' at 0, so that every flop, the gated ones included, is
+clocked and timed, and sign-off met them at every corner in route run 10.
 
 Placement and keep-outs
 -----------------------
@@ -179,8 +180,8 @@ by V9 or with M9 of your own on the same tracks. The block uses every metal
 layer up to M9, with signals on M2 to M7 and power on M8 and M9.
 
 The block's own static IR drop, measured from its M9 pins by sign-off with
-the power of the workload below, is at most 12.0 mV (1.71%) on either rail
-on the recovered database of route run 5, within the 2.5% budget on each
+the power of the workload below, is at most 12.0 mV (1.72%) on either rail
+on the recovered database of route run 10, within the 2.5% budget on each
 rail. It rests on the SRAMs' typical-only power view and is an estimate in
 that share. The drop in your chip-level grid, from the bumps down to those
 pins, adds to it, so budget the sum within the chip's own limit.
@@ -190,7 +191,7 @@ Power figures
 
 Sign-off runs the sustained workload of the testbench on the final netlist
 with extracted parasitics at 941 ps, at the typical corner (0.7 V, 25 C).
-The figures below are those of the recovered database of route run 5,
+The figures below are those of the recovered database of route run 10,
 the one that the views are written from.
 
 ========================  ====================  =====================
@@ -198,14 +199,14 @@ Figure                    One instance          Eight instances
 ========================  ====================  =====================
 Total                     78.4 mW               627.6 mW
 SRAMs                     53.1 mW               424.8 mW
-Registers                 9.6 mW                77.0 mW
-Logic                     11.7 mW               93.5 mW
-Clock tree                4.0 mW                32.2 mW
-Leakage                   0.80 mW               6.36 mW
+Registers                 9.6 mW                76.7 mW
+Logic                     11.7 mW               93.7 mW
+Clock tree                4.0 mW                32.3 mW
+Leakage                   0.80 mW               6.37 mW
 ========================  ====================  =====================
 
 Of the leakage, the SRAM models give 773 uW at TT and the standard cells
-20 uW, after the recovery left 81.3% of them in RVT (leakage recovery
+22 uW, after the recovery left 80.5% of them in RVT (leakage recovery
 document).
 
 The SRAM figure comes from the SRAM's typical-only Liberty view and is an

@@ -17,6 +17,7 @@ route run 4        sign-off    +1.9         0.0          +5.9        0          
 route run 5        sign-off    +25.6        0.0          +3.3        0           0           8,218 (58.7%)     4
 route run 6        sign-off    +25.2        0.0          +2.3        0           0           8,218 (58.7%)     4
 route run 8        sign-off    +25.2        0.0          +2.3        0           0           8,218 (58.7%)     4
+route run 10       sign-off    +23.5        0.0          +5.8        0           0           8,225 (58.8%)     4
 =================  ==========  ===========  ===========  ==========  ==========  ==========  ================  =====
 
 Placement runs give hold with ideal clocks, before any hold repair. Route
@@ -36,7 +37,10 @@ release 1.1 on it; why its figures differ from route run 5's is in
 fresh clone with route run 6's figures, and its counter ECO stage failed
 after 16 rounds. Route run 9 (``route-9.rst``) is ``make signoff`` from a
 fresh clone with the stage's fix: release 1.0 with route run 5's figures
-and release 1.1 signed off, all three under ``--release`` too. The leakage recovery ran on
+and release 1.1 signed off, all three under ``--release`` too. Route run
+10 (``route-10.rst``) is release 1.2, a new layout from RTL with the mended
+register port and the shift constraints that clock every flop; the runs of
+that mend are in ``register-port-1.rst``. The leakage recovery ran on
 route run 2 (``eco-1.rst``), route run 4 (``eco-2.rst``) and route run 5
 (``eco-3.rst``):
 
@@ -53,6 +57,7 @@ counter ECO 2      route run 7     81.33%       0.26%        +10.6       +4.6
 counter ECO 3      route run 8     81.33%       0.26%        +10.5       +5.3
 leakage ECO 6      route run 9     81.26%       0.25%        +10.5       +4.3
 counter ECO 4      route run 9     81.27%       0.26%        +10.7       +5.4
+leakage ECO 7      route run 10    80.49%       0.39%        +10.1       +8.3
 =================  ==============  ===========  ===========  ==========  ==========
 
 The RTL comparison runs are in ``rtl-1.rst`` and the clock tree diagnosis
