@@ -87,6 +87,10 @@ four-state reset check.
 
 Open, and weaknesses found:
 
+- The hand-off views of route run 10 were written and read back, but
+  their comparison with the block's own timing (`make views-compare`) was
+  last run on route run 5's views (views run 3); the integration notes'
+  bounds are from that run.
 - Clock-pin slew at TT is 58.7 ps against 60 ps on the closed database.
   One leaf reached 60.6 ps, which the flow's repairs at SS and FF did not
   see, and a step after the final stage moved its buffer to SLVT
