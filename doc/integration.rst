@@ -85,10 +85,11 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the register-port front
 end. Both are active low and may be asserted and released at any time,
-independently. Each passes a two-flop synchronizer, and every flop takes a
-synchronous reset, so the clocks must run during reset. Hold each reset low
+independently. Each passes a two-flop synchronizer, and every control flop
+takes a synchronous reset, so the clocks must run during reset. Hold each reset low
 for at least four cycles of its own clock (3.8 ns for ``rst_n``, 16 ns for
-``reg_rst_n``).
+``reg_rst_n``) and, once released, keep it high for at least two (1.9 ns for
+``rst_n``, 8 ns for ``reg_rst_n``).
 
 At power-up, start both clocks, hold ``reg_req`` low, assert both resets,
 and release them in either order. The register port gives no ``reg_ack`` until 16 ``clk`` cycles

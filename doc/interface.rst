@@ -86,7 +86,10 @@ An access is a four-phase handshake, sampled on the rising edge of
 
 At 1.0625 GHz and 250 MHz, ``reg_ack`` rises at the fifth to eighth
 ``reg_clk`` edge after the edge that first samples ``reg_req`` high. It takes
-the longest when ``reg_req`` rises in the cycle after ``reg_ack`` fell.
+the longest when ``reg_req`` rises in the cycle after ``reg_ack`` fell. A
+request first sampled before the fifth ``reg_clk`` edge after ``reg_rst_n``
+rises is counted from that fifth edge, the first at which the front end can
+take it.
 
 The reset inputs pass synchronizers, so ``reg_ack`` answers them a few cycles
 late. ``reg_ack`` falls within 3 ``reg_clk`` cycles after ``reg_rst_n`` falls.
@@ -223,7 +226,9 @@ change of a reset input are counted from the first edge of its clock that
 samples the new level. A change that misses the setup time of an edge is
 sampled at the next one, so where you cannot tell which edge sampled it,
 allow one edge more. ``rst_n`` and ``reg_rst_n`` may be asserted and released at any
-time, independently.
+time, independently. ``reg_req`` must be low at power-up, as in the power-up
+sequence of the integration notes: the flops that mark a ``reg_req`` level
+as spent have no reset (specification, Register port and resets).
 
 Scan
 ----
