@@ -279,22 +279,23 @@ place (``flow/views_model.tcl``), and ``flow/views_liberty.py`` puts those
 figures into the two libraries.
 
 Compared with the block's own timing under the same constraints in views
-run 3 (route run 5's recovered database), no check of the models is
-optimistic. Over the 394 timed ports in functional mode and the scan ports
-of chains 2 and 8 in shift mode, 796 checks at each corner, the model's
-slack less the block's lies within these bounds, in ps (a positive figure
-would be optimistic):
+run 4 (route run 10's recovered database), no check of the models is
+optimistic. Over the 394 timed ports in functional mode and the 18 scan
+ports in shift mode, 824 checks at each corner, the model's slack less the
+block's lies within these bounds, in ps (a positive figure would be
+optimistic):
 
 ======================  ==================  ==================
 Check                   SS                  FF
 ======================  ==================  ==================
-input setup             -0.000 to +0.001    -0.000 to +0.001
+input setup             -0.001 to +0.001    -0.001 to +0.000
 input hold              -0.000 to +0.000    -0.000 to +0.000
-clock to output, late   -0.000 to +0.000    -0.000 to +0.000
-clock to output, early  +0.000 to +0.000    -0.000 to +0.000
+clock to output, late   -0.000 to +0.001    -0.000 to +0.000
+clock to output, early  -0.000 to +0.000    -0.000 to +0.000
 ======================  ==================  ==================
 
-The largest difference, +0.0007 ps, is the rounding of OpenSTA's times. The
+The comparison fails on a check more than 0.001 ps optimistic, so every
+difference is the rounding of OpenSTA's times. The
 comparison puts 4 fF on every output and a BUFx4 in front of every input,
 as the constraints do. At other loads the tables interpolate between their
 points, and other drivers give other figures, neither of which was

@@ -63,7 +63,8 @@ leakage ECO 7      route run 10    80.49%       0.39%        +10.1       +8.3
 The RTL comparison runs are in ``rtl-1.rst`` and the clock tree diagnosis
 in ``cts-balance.rst``. The hand-off views of route run 2 are in
 ``views-1.rst``, and those of route run 5 in ``views-2.rst`` and, with early
-and late models, ``views-3.rst``.
+and late models, ``views-3.rst``. ``views-4.rst`` compares route run 10's
+models with the block.
 
 The counter ECO of release 1.1 (``route-6.rst``) starts from leakage ECO
 4; route run 7 (``route-7.rst``) routed its last corner spacings away in

@@ -74,7 +74,11 @@ by CI's check and the views check with the full `check_setup`; the new
 layout from RTL with the closed and recovered databases signed off (route
 run 10), with a step after the final stage that holds the clock pins to
 the TT slew limit; the documents' corrections (the spacing rule's `L`, the clocks'
-relation, the reset edges, the acknowledge latency).
+relation, the reset edges, the acknowledge latency, counted after a
+register-port reset from the fifth edge, the resets' high time and
+`reg_req` low at power-up); the hand-off models of route run 10 compared
+with the block's own port timing, 1,648 checks and none optimistic (views
+run 4, `runs/views-4.rst`, run at commit 10971c8).
 
 Closed for release 1.1: the counter change, review findings C1 to C11 and
 the counter ECO on release 1.0's database (route run 9). Closed for release
@@ -87,10 +91,6 @@ four-state reset check.
 
 Open, and weaknesses found:
 
-- The hand-off views of route run 10 were written and read back, but
-  their comparison with the block's own timing (`make views-compare`) was
-  last run on route run 5's views (views run 3); the integration notes'
-  bounds are from that run.
 - Clock-pin slew at TT is 58.7 ps against 60 ps on the closed database.
   One leaf reached 60.6 ps, which the flow's repairs at SS and FF did not
   see, and a step after the final stage moved its buffer to SLVT
