@@ -139,7 +139,7 @@ reset), `signoff run
 signoff/upolu_brx.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its constraint and floorplan checks
 (`make ci-flow`), and `signoff run --early` on the placed database. It
-takes about 20 minutes on 8 threads (1,628 s in a clean clone with an empty home at commit 0c7a24b, beside two sign-off runs; 632 s in CI at commit 882c231).
+takes about 20 minutes on 8 threads (about 1,280 s in a clean clone with an empty home at commit 10971c8, beside the views comparison; 632 s in CI at commit 882c231).
 
 Other targets:
 
