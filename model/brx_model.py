@@ -477,11 +477,20 @@ class BrxModel:
         block.issue = issue
         self.issued[issue] = block
 
+    # wander step normalized by the taps' sum: None holds the integrator
+    def wander_exponent(self, accumulators):
+        tap_sum = sum(sat(rnd(accumulators[k], 8), 6) for k in self.positions)
+        if tap_sum <= 0:
+            return None
+        return min(7, max(0, self.wander_step() + 4 - (tap_sum - 1).bit_length()))
+
     # loop registers, updated at the end of the cycle
     def loop_stage(self, cycle):
         update = self.wander_updates.pop(cycle, None)
         if update is not None:
-            self.wander = sat(self.wander + update * (1 << self.wander_step()), 16)
+            exponent = self.wander_exponent(self.history[cycle - 4][3])
+            if exponent is not None:
+                self.wander = sat(self.wander + update * (1 << exponent), 16)
 
         update = self.tap_updates.pop(cycle, None)
         if update is not None:

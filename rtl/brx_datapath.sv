@@ -220,6 +220,7 @@ module brx_datapath
     .lookahead_zero(w0_control.last),
     .update(r2_wander),
     .wander_step(wander_step),
+    .coefficient(coefficient),
     .amplitude(amplitude),
     .residual_pair(residual_pair),
     .ffe_input(ffe_input),

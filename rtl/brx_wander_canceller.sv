@@ -9,6 +9,7 @@ module brx_wander_canceller
   input  logic lookahead_zero,
   input  logic update,
   input  logic [2:0] wander_step,
+  input  logic [2:0][TAPS-1:0][COEF_BITS-1:0] coefficient,
   input  logic [LANES+LOOKAHEAD-1:0][5:0] amplitude,
   input  logic [LANES/2-1:0][RESIDUAL_BITS:0] residual_pair,
   output logic [LANES+LOOKAHEAD-1:0][5:0] ffe_input,
@@ -48,9 +49,39 @@ module brx_wander_canceller
     end
   end
 
-  // Sum the residuals of each third and apply the step in R1
+  // Sum the residuals of each third and apply the step in R1. The step is normalized by the
+  // taps' sum S of the third's tap broadcast register: e = min(7, max(0, ws + 4 - h)) with
+  // h = ceil(log2(S)), and the integrator holds while S is 0 or less. Each third registers its
+  // own e on the edge before R1, so that R1 shifts by a register as before.
   for (genvar third = 0; third < THIRDS; third++) begin : residual_third
     logic signed [9:0] sum_next;
+    logic signed [7:0] tap_sum;
+    logic [6:0] tap_sum_less;
+    logic [3:0] tap_sum_bits;
+    logic signed [5:0] exponent;
+    logic [2:0] shift;
+    logic hold;
+
+    always_comb begin
+      tap_sum = 8'sd0;
+      for (int tap = 0; tap < TAPS; tap++) begin
+        tap_sum = tap_sum + 8'($signed(coefficient[third][tap]));
+      end
+      tap_sum_less = 7'(tap_sum - 8'sd1);
+      tap_sum_bits = 4'd0;
+      for (int bit_index = 0; bit_index < 7; bit_index++) begin
+        if (tap_sum_less[bit_index]) begin
+          tap_sum_bits = 4'(bit_index + 1);
+        end
+      end
+      exponent = 6'(wander_step) + 6'sd4 - 6'($signed({1'b0, tap_sum_bits}));
+    end
+
+    (* keep *)
+    always_ff @(posedge lane_clk) begin
+      hold <= (tap_sum <= 8'sd0);
+      shift <= (exponent < 6'sd0) ? 3'd0 : (exponent > 6'sd7) ? 3'd7 : exponent[2:0];
+    end
 
     always_comb begin
       sum_next = 10'sd0;
@@ -60,7 +91,7 @@ module brx_wander_canceller
     end
 
     always_ff @(posedge training_clk) begin
-      third_sum[third] <= 17'(sum_next) <<< wander_step;
+      third_sum[third] <= hold ? 17'sd0 : 17'(sum_next) <<< shift;
     end
   end
 
