@@ -477,12 +477,12 @@ class BrxModel:
         block.issue = issue
         self.issued[issue] = block
 
-    # wander step normalized by the taps' sum: None holds the integrator
+    # wander step lowered by the taps' sum: None holds the integrator
     def wander_exponent(self, accumulators):
         tap_sum = sum(sat(rnd(accumulators[k], 8), 6) for k in self.positions)
         if tap_sum <= 0:
             return None
-        return min(7, max(0, self.wander_step() + 4 - (tap_sum - 1).bit_length()))
+        return max(0, self.wander_step() - max(0, (tap_sum - 1).bit_length() - 4))
 
     # loop registers, updated at the end of the cycle
     def loop_stage(self, cycle):

@@ -49,16 +49,16 @@ module brx_wander_canceller
     end
   end
 
-  // Sum the residuals of each third and apply the step in R1. The step is normalized by the
-  // taps' sum S of the third's tap broadcast register: e = min(7, max(0, ws + 4 - h)) with
-  // h = ceil(log2(S)), and the integrator holds while S is 0 or less. Each third registers its
-  // own e on the edge before R1, so that R1 shifts by a register as before.
+  // Sum the residuals of each third and apply the step in R1. Above a taps' sum S of 16 the
+  // step drops by one for each doubling of S, since b is subtracted ahead of the FFE and the
+  // loop gain grows with S. The integrator holds while S is 0 or less. Each third registers its
+  // own shift from its tap broadcast register on the edge before R1.
   for (genvar third = 0; third < THIRDS; third++) begin : residual_third
     logic signed [9:0] sum_next;
     logic signed [7:0] tap_sum;
     logic [6:0] tap_sum_less;
     logic [3:0] tap_sum_bits;
-    logic signed [5:0] exponent;
+    logic [2:0] reduction;
     logic [2:0] shift;
     logic hold;
 
@@ -74,13 +74,13 @@ module brx_wander_canceller
           tap_sum_bits = 4'(bit_index + 1);
         end
       end
-      exponent = 6'(wander_step) + 6'sd4 - 6'($signed({1'b0, tap_sum_bits}));
+      reduction = (tap_sum_bits > 4'd4) ? 3'(tap_sum_bits - 4'd4) : 3'd0;
     end
 
     (* keep *)
     always_ff @(posedge lane_clk) begin
       hold <= (tap_sum <= 8'sd0);
-      shift <= (exponent < 6'sd0) ? 3'd0 : (exponent > 6'sd7) ? 3'd7 : exponent[2:0];
+      shift <= (wander_step > reduction) ? wander_step - reduction : 3'd0;
     end
 
     always_comb begin
