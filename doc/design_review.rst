@@ -282,16 +282,24 @@ Specification against the plan
      - Bench run registers reads BUSY while idle, and the spacing run
        reads it after a cut head.
    * - P5
-     - The wander loop gain is about 24 x 2\ :sup:`ws` / 1024 with a unit
-       main tap, and with the 7-cycle delay the loop is stable only below
-       about 0.24. STEP accepts ``ws`` up to 7, but ``ws`` = 4 gives 0.375
-       and a root of 1.05. In the model a baseline step of 8 in the payload
-       then makes I swing between about -26,000 and +31,000.
+     - The wander loop gain is about 24 x 2\ :sup:`ws` / 1024 x S / 16,
+       where S is the taps' sum, since ``b`` is subtracted ahead of the FFE.
+       With the 7-cycle delay the loop is stable only below about 0.24. At
+       S = 16, ``ws`` = 4 gives 0.375 and a root of 1.05, and in the model a
+       baseline step of 8 in the payload then makes I swing between about
+       -26,000 and +31,000. At the default ``ws`` = 3, taps that train to a
+       sum of 21 or more pass the limit, and the wander then makes payload
+       decisions wrong that are right with WANDER_EN at 0.
      - Medium
-     - Fixed. The specification states 0 to 3 as the stable range of
-       ``ws``, and the default is 3.
-     - Model self-test ``tests/test_model.py``: ``ws`` 0 to 3 settle after
-       a baseline step and 4 to 7 oscillate.
+     - Fixed. Above S = 16 the step drops by one for each doubling of S, and
+       the integrator holds while S is 0 or less, so the gain stays below
+       0.19 for ``ws`` from 0 to 3 at every sum. The specification states 0
+       to 3 as the stable range for every LEVEL, TAP_INIT and trained taps,
+       and the default is 3.
+     - Model self-tests ``tests/test_model.py``: ``ws`` 0 to 3 settle after
+       a baseline step at S = 16 and at sums from 1 to 124, and 4 to 7
+       oscillate at S = 16. Bench run wander_gain compares the decisions of
+       bursts sent with WANDER_EN at 1 and at 0, and bounds WANDER.
    * - P6
      - Each SDFH flop drives the next scan input from QN, so a chain
        inverts only when its length is odd. The interface description says

@@ -85,16 +85,28 @@ Every lane, the look-ahead lane included, subtracts the wander value::
 
 For every block that adapts the wander loop, the residuals of its 24 lanes
 are summed and the integrator moves by that sum, shifted left by the wander
-step ``ws`` (register STEP, 0 to 7)::
+step ``ws`` (register STEP, 0 to 7) less a reduction ``r`` that follows the
+sum ``S`` of the taps in use::
 
     R = e(0) + e(1) + ... + e(23)
-    I = sat16(I + R * 2**ws)
+    S = c(k0) + ... + c(k1)
+    r = max(0, n - 4), where n is the number of bits of S - 1
+    I = sat16(I + R * 2**max(0, ws - r))    if S > 0
+    I unchanged                             if S <= 0
 
-A positive offset at the slicer gives positive residuals, raises ``I`` and
-so lowers ``v``. At the target amplitude one block moves ``b`` by about
-``24 * 2**ws / 1024`` per unit of offset, and with the 7-cycle loop delay the
-loop is stable for ``ws`` up to 3. Larger steps are accepted by the register
-but make the loop oscillate. The default is 3.
+``r`` is 0 for ``S`` up to 16, 1 up to 32, 2 up to 64 and 3 above. A positive
+offset at the slicer gives positive residuals, raises ``I`` and so lowers
+``v``. Since ``b`` is subtracted ahead of the FFE, one block moves the slicer
+input by about ``24 * S * 2**max(0, ws - r) / 16384`` times the offset, which
+is ``24 * 2**ws / 1024`` at ``S = 16``. With the 7-cycle loop delay the loop is
+stable while that gain is below about 0.24. The reduction keeps it at most
+``24 * 2**ws / 1024`` for every ``S`` from 1 to 124 when ``ws`` is 3 or more,
+and at most 0.19 when ``ws`` is less, so steps from 0 to 3 are stable for
+every LEVEL and TAP_INIT and for any taps that training reaches. Steps of 4
+and more are accepted by the register but make the loop oscillate for most
+sums, since at ``ws = 4`` the gain already reaches 0.375. The default is 3. A
+sum of 0 or less would turn the loop's feedback positive, so the integrator
+then holds.
 
 Feed-forward equalizer and slicer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,7 +243,7 @@ G2, G3     t+1, t+2     gain multiply, round and saturate
 W0         t+3          wander subtract
 F1         t+4          FFE products
 F2         t+5          FFE sum, round and saturate
-SL         t+6          decision, residual and soft value
+SL         t+6          decision, residual and soft value; wander shift from ``S``
 R1, N1     t+7          residual sum per third; NLMS products and squares
 R2, N2     t+8          integrator update; NLMS sums over the four lanes
 BC, N3     t+9          wander broadcast register; tap accumulators and ``W``
@@ -247,6 +259,9 @@ The values that a block uses are fixed by those cycles:
   cycles after it left W0, which is the wander loop's latency.
 - The block at F1 in cycle ``f`` uses ``c(k)`` from ``A(k)`` after every
   update of cycles up to ``f - 2``, again seven cycles.
+- The wander update of the block at R2 in cycle ``t+8`` takes ``S`` from the
+  taps that F1 uses in cycle ``t+6``, that is from ``A(k)`` after every update
+  of cycles up to ``t+4``.
 - A block's NLMS update in cycle ``t+9`` uses ``p`` from ``W`` after the
   updates of cycles up to ``t+8``, so before its own.
 
@@ -383,7 +398,7 @@ tap converges, so the default is ``ms = 5``. A step of 7 is the largest
 that stays stable with the 7-cycle update delay.
 
 The reference model was run on one burst at each step from 3 to 7 to check
-the choice. The burst has a 64-block preamble and a 60-block payload, and is
+the choice (``model/nlms_steps.py``). The burst has a 64-block preamble and a 60-block payload, and is
 trained in three passes with payload adaptation off. Its samples are NRZ
 levels of amplitude 44 with a 25% post-cursor, a DC offset of 4, a slow
 baseline wander of 2 and noise with a standard deviation of 0.8, clipped to
@@ -398,19 +413,19 @@ the block halfway through a pass and of its last block, and ``A(1)`` and
 ====  =============  =============  =============  =============  =======  ===  ===========
 ms    Pass 2 half    Pass 2 end     Pass 3 half    Pass 3 end     A(1)     p    c(1) moved
 ====  =============  =============  =============  =============  =======  ===  ===========
-3     1 17 -1        1 18 -2        1 18 -2        1 19 -3        -730     7    3
-4     1 18 -2        1 19 -3        0 19 -4        0 20 -4        -1039    7    4
-5     1 19 -3        0 20 -4        0 20 -5        0 21 -5        -1236    7    5
-6     0 20 -5        0 20 -5        0 21 -5        0 20 -6        -1414    7    6
-7     0 21 -5        1 21 -5        -1 21 -5       -1 20 -6       -1448    7    6
+3     1 17 -1        1 18 -2        1 18 -2        1 19 -3        -735     7    3
+4     1 18 -2        1 19 -3        0 19 -4        1 20 -4        -1082    7    4
+5     1 19 -3        0 20 -4        0 20 -4        0 20 -5        -1262    7    5
+6     0 20 -5        0 20 -5        0 21 -5        0 20 -5        -1383    7    5
+7     0 21 -5        1 22 -4        -1 21 -5       -1 19 -6       -1608    7    6
 ====  =============  =============  =============  =============  =======  ===  ===========
 
 At the default step the post-cursor tap reaches -4 by the end of pass 2 and
 -5 by the end of pass 3, five coefficient steps within the preamble. The
-main tap rises from 16 to 21, which lifts the decision level of the trained
+main tap rises from 16 to 20, which lifts the decision level of the trained
 burst to the slicer level. A step of 3 has not settled after three passes.
-Steps of 6 and 7 reach -5 within pass 2 and end at -6, where the residual
-noise of the larger step shows.
+Steps of 6 and 7 reach -5 within pass 2, and step 7 ends at -6, where the
+residual noise of the larger step shows.
 
 The power shift is 7, not the 8 estimated above. The estimator sets the
 gain from the peak of the signal, which includes the post-cursor, so the

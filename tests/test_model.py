@@ -12,7 +12,7 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from brx_model import (BrxModel, CONTROL, STEP, TAP_INIT, ESTIMATE,  # noqa: E402
+from brx_model import (BrxModel, CONTROL, STEP, LEVEL, TAP_INIT, ESTIMATE,  # noqa: E402
                        BURSTS, OVERFLOWS, ERRORS, BLOCKS, QUEUE_DEPTH, RESET_VALUES, sat, rnd,
                        signed)
 from gen_cases import CASES, Channel, Stream, control, tap_init  # noqa: E402
@@ -82,14 +82,15 @@ def test_gain_does_not_depend_on_dc(progress):
 
 
 # b after every cycle of a burst whose baseline steps up halfway through its payload
-def wander_trace(wander_step):
+def wander_trace(wander_step, taps=(0, 16, 0), level=RESET_VALUES[LEVEL]):
     rng = np.random.default_rng(WANDER_SEED)
     blocks = Channel(rng, amplitude=40.0, cursors={0: 1.0}, noise=0.5).render(16 + 800)
     blocks = blocks[:216] + [[x + WANDER_STEP for x in samples] for samples in blocks[216:]]
     model = BrxModel()
     model.write_register(CONTROL, control(1, payload_adapt=False, wander=True, nlms=False))
     model.write_register(STEP, wander_step << 8 | RESET_VALUES[STEP] & 7)
-    model.write_register(TAP_INIT, tap_init(0, 16, 0))
+    model.write_register(LEVEL, level)
+    model.write_register(TAP_INIT, tap_init(*taps))
     assert model.read_register(STEP) >> 8 & 7 == wander_step, "STEP refused ws %d" % wander_step
     trace = []
     for cycle in burst_cycles(blocks, 16):
@@ -114,6 +115,39 @@ def test_wander_loop_settles_up_to_step_3(progress):
         else:
             assert swing >= 16, "ws %d settles (b from %d to %d) instead of oscillating" \
                 % (wander_step, min(tail), max(tail))
+
+
+# Taps whose sum S lies in each doubling from 1 to 124, the main tap first. The gain G
+# holds the main cursor near the slicer level T = G * S / 16 without clipping at the gain
+# stage, so that the loop sees its linear gain.
+TAP_SUMS = (1, 2, 3, 4, 8, 16, 17, 20, 24, 32, 48, 64, 100, 124)
+
+
+def taps_for_sum(tap_sum):
+    taps = [0, min(31, tap_sum), 0, 0]
+    rest = tap_sum - taps[1]
+    for position in (2, 0, 3):
+        taps[position] = min(31, rest)
+        rest -= taps[position]
+    gain = max(1, min(20, round(256 / tap_sum)))
+    level = max(1, min(31, round(gain * tap_sum / 16)))
+    return taps, gain << 8 | level
+
+
+# ws from 0 to 3 settles whatever the taps' sum, since the step drops as S doubles above 16
+def test_wander_loop_settles_for_every_tap_sum(progress):
+    failures = []
+    for wander_step in WANDER_SETTLED:
+        for tap_sum in TAP_SUMS:
+            taps, level = taps_for_sum(tap_sum)
+            trace, gain = wander_trace(wander_step, (taps[0], taps[1], taps[2], taps[3]), level)
+            tail = trace[-200:]
+            expected = rnd(WANDER_STEP * gain, 7)
+            progress("wander step %d, taps %s (sum %d), LEVEL %04x: b from %d to %d, step %d"
+                     % (wander_step, taps, tap_sum, level, min(tail), max(tail), expected))
+            if max(tail) - min(tail) > 2 or any(abs(b - expected) > 3 for b in tail):
+                failures.append("ws %d, sum %d: b from %d to %d" % (wander_step, tap_sum, min(tail), max(tail)))
+    assert not failures, "wander loop does not settle: " + "; ".join(failures)
 
 
 # input cycles of a block with two protocol errors (a preamble length of 0 and burst_end
