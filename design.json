@@ -44,7 +44,7 @@
       "+test=workload",
       "+test=passes",
       "+test=silence",
-      "+test=wander",
+      "+test=wander,wander_gain",
       "+test=nlms",
       "+test=spacing",
       "+test=registers",

@@ -549,6 +549,25 @@ before the reset and must not be carried out again once the ``clk`` domain
 is ready. A point in which ``reg_req`` fell before ``rst_n`` fails as a bad
 sequence.
 
+Wander loop gain
+~~~~~~~~~~~~~~~~
+
+Bench run wander_gain (in the run of wander) checks that the wander loop
+settles at the default step when the taps sum to more than 16. It sends
+five bursts, each twice with the same samples, first with WANDER_EN at 1
+and then at 0. Each has a 64-block preamble, 300 payload blocks, no empty
+cycles and STEP at its reset value. Three carry NRZ levels of amplitude 44
+with a DC offset of 4 and noise of 0.8, with NLMS_EN at 0, ``c(0)`` held at
+24 and LEVEL 0x0B10. Two add a 25% post-cursor and a wander of 2 with a
+period of 3,000 samples, with LEVEL 0x0C10 and the other registers at reset,
+so that training ends with taps summing to about 22. Besides the model's
+soft values, the bench itself keeps the sign of each soft value of the
+first payload and fails if any differs in the second. It also reads WANDER
+back to back through the first payload, at least three times, and fails if
+a read lies beyond 4,096 either way, a wander value of 4 against the offset
+of about 1 that the loop cancels. A loop that oscillates swings WANDER to
+about 12,000 either way.
+
 Mutants that no testbench can kill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

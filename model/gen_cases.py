@@ -49,6 +49,9 @@ OP_READ_CLEARED = 0x11
 OP_RESET_REG_HELD = 0x12
 OP_RESET_CLK_HELD = 0x13
 OP_RESET_REG_CUT = 0x14
+OP_KEEP_DECISIONS = 0x15
+OP_SAME_DECISIONS = 0x16
+OP_WANDER_SWING = 0x17
 OP_END = 0xFF
 
 # reset timing modes
@@ -357,6 +360,8 @@ class Case:
                          fields.get("after", 0), fields.get("mask", FULL),
                          mode=fields["mode"] | int(fields.get("is_write", False)) << 4
                          | fields.get("linger", 0) << 8)
+        elif op.kind == "swing":
+            self.command(OP_WANDER_SWING, fields["bound"], fields["reads"])
         elif op.kind == "reset_reg_held":
             self.held_reg_command(NEXT_COUNT, fields["delay"], fields["address"], fields["data"],
                                   fields["address"], hold=fields.get("hold", 4),
@@ -1595,8 +1600,83 @@ def case_counters():
     return case
 
 
+WANDER_GAIN_PREAMBLE = 64
+WANDER_GAIN_PAYLOAD = 300
+WANDER_GAIN_READS = 3
+
+# A settled loop holds b near the offset that it cancels, about 1 here, so WANDER near 1,024.
+# The bound allows a b of 4, and an oscillating loop swings WANDER to about 12,000.
+WANDER_GAIN_BOUND = 4096
+
+# Bursts on which the wander loop oscillated at STEP 0x0305 while its step ignored the taps'
+# sum: three with c(0) held at 24, and two with a 25% post-cursor whose taps train to a sum
+# of about 22.
+FLAT_SEEDS = (14141, 14142, 14143)
+POST_CURSOR_SEEDS = (14140, 14141)
+
+
+def flat_channel(rng):
+    return Channel(rng, amplitude=44.0, dc=4.0, noise=0.8)
+
+
+def post_cursor_channel(rng):
+    return Channel(rng, amplitude=44.0, dc=4.0, cursors={0: 1.0, 1: 0.25}, wander=2.0,
+                   wander_period=3000, noise=0.8)
+
+
+def burst_stream(blocks, preamble):
+    stream = Stream(None, empty_rate=0.0)
+    for index, samples in enumerate(blocks):
+        stream.block(samples, index == 0, index == len(blocks) - 1, preamble)
+    stream.offered += len(blocks) - preamble
+    return stream
+
+
+def case_wander_gain():
+    case = Case("wander_gain", 1414, "wander_gain: taps' sum")
+    model = case.model
+    settings = (("flat", flat_channel, FLAT_SEEDS, False, tap_init(0, 24, 0), 0x0B10),
+                ("post", post_cursor_channel, POST_CURSOR_SEEDS, True, RESET_VALUES[TAP_INIT],
+                 0x0C10))
+    for title, channel, seeds, nlms, taps, level in settings:
+        for seed in seeds:
+            rng = np.random.default_rng(seed)
+            blocks = channel(rng).render(WANDER_GAIN_PREAMBLE + WANDER_GAIN_PAYLOAD)
+            stream = burst_stream(blocks, WANDER_GAIN_PREAMBLE)
+            decisions = {}
+            for wander in (True, False):
+                case.note("wander_gain: %s %d %s" % (title, seed, "on" if wander else "off"))
+                case.configure(control=control(3, wander=wander, nlms=nlms), step=0x305,
+                               level=level, tap_init=taps)
+
+                # read WANDER through the payload of the burst with the loop on
+                ops = []
+                if wander:
+                    ops = [Op(0, "swing", bound=WANDER_GAIN_BOUND, reads=WANDER_GAIN_READS)]
+                base = model.cycle
+                outputs = case.segment(stream, ops)
+                decisions[wander] = [q < 0 for _, (_, _, soft) in outputs for q in soft]
+                if wander:
+                    held = [signed(model.trace_value(base + cycle, WANDER), 16)
+                            for cycle in range(outputs[0][0], outputs[-1][0] + 1)]
+                for address in (TAPS, WANDER):
+                    case.read(address)
+
+                # keep the decisions with the loop on, and compare those with it off
+                if wander:
+                    case.command(OP_KEEP_DECISIONS)
+                else:
+                    case.command(OP_SAME_DECISIONS, WANDER_GAIN_PAYLOAD)
+
+            # report what the model gives for the bench's own checks
+            differ = sum(on != off for on, off in zip(decisions[True], decisions[False]))
+            case.figures["%s %d" % (title, seed)] = "WANDER %d to %d, %d of %d decisions differ" \
+                % (min(held), max(held), differ, len(decisions[False]))
+    return case
+
+
 CASES = ["workload", "passes", "silence", "wander", "nlms", "spacing", "registers", "reset_clk",
-         "reset_reg", "counters", "reset_reg_held", "reset_clk_held"]
+         "reset_reg", "counters", "reset_reg_held", "reset_clk_held", "wander_gain"]
 
 
 def build(name):

@@ -24,6 +24,9 @@ module upolu_brx_tb;
   localparam int OP_RESET_REG_HELD = 'h12;
   localparam int OP_RESET_CLK_HELD = 'h13;
   localparam int OP_RESET_REG_CUT = 'h14;
+  localparam int OP_KEEP_DECISIONS = 'h15;
+  localparam int OP_SAME_DECISIONS = 'h16;
+  localparam int OP_WANDER_SWING = 'h17;
   localparam int OP_END = 'hFF;
 
   localparam int AT_CYCLE = 0;
@@ -46,6 +49,7 @@ module upolu_brx_tb;
   localparam int COMMAND_DEPTH = 1024;
   localparam int TRACE_DEPTH = 4096;
   localparam int SEGMENT_DEPTH = 65536;
+  localparam int DECISION_DEPTH = 4096;
 
   // limits of the checks
   // Soft values may go on for RESET_PREFIX cycles after rst_n falls, while its synchronizer
@@ -59,6 +63,7 @@ module upolu_brx_tb;
   localparam int RANGE_MARGIN = 3;
   localparam int TRACE_MARGIN = 4;
   localparam int READY_HOLDOFF = 16;
+  localparam logic [15:0] WANDER_ADDRESS = 16'h000B;
   localparam real REG_PERIOD = 4.0;
   localparam real REG_PHASE = 1.3;
   localparam real CLK_GRACE = 3 * REG_PERIOD;
@@ -133,6 +138,15 @@ module upolu_brx_tb;
       $display("BENCH FAIL");
       $finish;
     end
+  endtask
+
+  // The decision and swing checks fail the run at its end, so that every burst's count and
+  // swing is reported.
+  int late_failures = 0;
+
+  task automatic fail_at_end(input string message);
+    late_failures++;
+    $display("[%0t ps] mismatch: %s", $time, message);
   endtask
 
   // compute clock from +period_ns, register clock at 4 ns with its own phase
@@ -211,6 +225,14 @@ module upolu_brx_tb;
   int unsigned outputs_before [SEGMENT_DEPTH];
   int soft_checked = 0;
 
+  // decisions of the segment's soft values at the ports, and of a payload kept before
+  logic [23:0] decisions [DECISION_DEPTH];
+  logic [23:0] kept_decisions [DECISION_DEPTH];
+  int decided = 0;
+  int kept = 0;
+  bit payload_begun = 1'b0;
+  bit payload_ended = 1'b0;
+
   // drive one block per cycle from the stimulus
   always @(posedge clk) begin
     int index;
@@ -256,6 +278,16 @@ module upolu_brx_tb;
     end
     if (segment_active && position >= 0 && position + 1 < SEGMENT_DEPTH)
       outputs_before[position + 1] = outputs_before[position] + int'(soft_valid);
+
+    // record the sign of every soft value, whatever the model expects
+    if (segment_active && soft_valid) begin
+      if (decided < DECISION_DEPTH)
+        for (int lane = 0; lane < 24; lane++)
+          decisions[decided][lane] = soft_data[4 * lane + 3];
+      decided++;
+      payload_begun |= soft_first;
+      payload_ended |= soft_last;
+    end
     if (soft_valid && soft_last)
       last_soft_last = ended;
 
@@ -487,6 +519,76 @@ module upolu_brx_tb;
     now = cycle + 1 - segment_start;
     if (now > target + LATE_LIMIT)
       fail($sformatf("command due at segment cycle %0d ran at %0d", target, now));
+  endtask
+
+  // Read WANDER back to back from the segment's first soft value to its last, and hold every
+  // read within the bound. The payload is found at the ports, not from the model.
+  task automatic check_wander_swing(input int bound, input int least_reads);
+    int value;
+    int lowest;
+    int highest;
+    int reads;
+
+    // wait for the first payload block
+    while (!payload_begun) begin
+      @(posedge clk);
+      if (cycle - segment_start > segment_length)
+        fail("no payload block for the WANDER swing check");
+    end
+
+    // read until the last payload block has left
+    lowest = 0;
+    highest = 0;
+    reads = 0;
+    while (!payload_ended) begin
+      access(1'b0, WANDER_ADDRESS, '0);
+      value = int'($signed(access_data[15:0]));
+      if (reads == 0 || value < lowest)
+        lowest = value;
+      if (reads == 0 || value > highest)
+        highest = value;
+      reads++;
+      if (!payload_ended && cycle - segment_start > segment_length)
+        fail("no last payload block for the WANDER swing check");
+    end
+
+    // judge the swing
+    $display("[%0t ps] WANDER during the payload: %0d to %0d in %0d reads, bound %0d", $time,
+             lowest, highest, reads, bound);
+    if (reads < least_reads)
+      fail($sformatf("%0d reads of WANDER during the payload, at least %0d needed", reads,
+                     least_reads));
+    if (lowest < -bound || highest > bound)
+      fail_at_end($sformatf("WANDER swings from %0d to %0d during the payload, bound %0d", lowest,
+                            highest, bound));
+  endtask
+
+  // keep the decisions of the segment for the next one
+  task automatic keep_decisions();
+    if (decided == 0 || decided > DECISION_DEPTH)
+      fail($sformatf("%0d payload blocks to keep, the bench holds 1 to %0d", decided,
+                     DECISION_DEPTH));
+    for (int block = 0; block < decided; block++)
+      kept_decisions[block] = decisions[block];
+    kept = decided;
+    $display("[%0t ps] decisions of %0d payload blocks kept", $time, kept);
+  endtask
+
+  // compare the decisions of the segment with the kept ones, lane by lane
+  task automatic check_same_decisions(input int blocks);
+    int differ;
+    if (kept != blocks || decided != blocks)
+      fail($sformatf("decisions of %0d payload blocks kept and %0d now, expected %0d", kept,
+                     decided, blocks));
+    differ = 0;
+    for (int block = 0; block < blocks; block++)
+      differ += $countones(kept_decisions[block] ^ decisions[block]);
+    $display("[%0t ps] decisions: %0d of %0d differ from the payload kept", $time, differ,
+             24 * blocks);
+    if (differ != 0)
+      fail_at_end($sformatf("%0d of %0d decisions differ from the payload kept", differ,
+                            24 * blocks));
+    kept = 0;
   endtask
 
   // resets of one domain, alone, with or without an access in flight
@@ -911,47 +1013,38 @@ module upolu_brx_tb;
     return text;
   endfunction
 
-  // command process
-  initial begin
-    int index;
-    int op;
-    int mode;
-    string path;
-    int mark_request;
-    int mark_ack;
+  // read one case's files and set its watchdog
+  real watchdog_deadline = 0.0;
+  int watchdog_us = 0;
 
-    void'($value$plusargs("period_ns=%f", period_ns));
-    test_name = "";
-    void'($value$plusargs("test=%s", test_name));
-    path = {"tests/cases/", test_name};
+  task automatic load_case(input string name);
+    string path;
+    path = {"tests/cases/", name};
+    foreach (commands[index])
+      commands[index] = '0;
     $readmemh({path, ".cmd.hex"}, commands);
     $readmemh({path, ".stim.hex"}, stim);
     $readmemh({path, ".soft.hex"}, expected);
     $readmemh({path, ".trace.hex"}, trace);
 
     // a run without its case files cannot pass
-    if (test_name == "" || field(0, 0) != OP_WATCHDOG) begin
-      fail($sformatf("no case files for +test=%s in tests/cases", test_name));
+    if (name == "" || field(0, 0) != OP_WATCHDOG) begin
+      fail($sformatf("no case files for +test=%s in tests/cases", name));
       wait (1'b0);
     end
-    $display("[%0t ps] test %s, clk period %0.3f ns, reg_clk period %0.1f ns", $time, test_name,
+    $display("[%0t ps] test %s, clk period %0.3f ns, reg_clk period %0.1f ns", $time, name,
              period_ns, REG_PERIOD);
+    watchdog_us = field(0, 1);
+    watchdog_deadline = $realtime + watchdog_us * 1000.0;
+  endtask
 
-    // watchdog for the whole run
-    fork
-      begin
-        #(field(0, 1) * 1000.0);
-        fail($sformatf("watchdog after %0d us", field(0, 1)));
-      end
-    join_none
-
-    // both resets at the start
-    repeat (8) @(posedge reg_clk);
-    reg_rst_n <= 1'b1;
-    repeat (24) @(posedge clk);
-    rst_n <= 1'b1;
-    started = 1'b1;
-    $display("[%0t ps] resets released", $time);
+  // run one case's commands up to its end
+  task automatic run_commands();
+    int index;
+    int op;
+    int mode;
+    int mark_request;
+    int mark_ack;
 
     mark_request = 0;
     mark_ack = 0;
@@ -976,6 +1069,9 @@ module upolu_brx_tb;
           soft_lap = 0;
           segment_length = field(index, 6);
           delivered = 0;
+          decided = 0;
+          payload_begun = 1'b0;
+          payload_ended = 1'b0;
           reset_seen = 1'b0;
           stopped = 1'b0;
           outputs_before[0] = 0;
@@ -1068,6 +1164,12 @@ module upolu_brx_tb;
                              int'(field(index, 0) >> 24 & 32'hFF), int'(field(index, 6)),
                              int'(field(index, 4)), int'(field(index, 5)), 16'(field(index, 1)),
                              field(index, 2), field(index, 3));
+        OP_KEEP_DECISIONS:
+          keep_decisions();
+        OP_SAME_DECISIONS:
+          check_same_decisions(int'(field(index, 1)));
+        OP_WANDER_SWING:
+          check_wander_swing(int'(field(index, 1)), int'(field(index, 2)));
         OP_FIGURE: begin
           $display("payload blocks delivered %0d of %0d offered", delivered, field(index, 1));
           $display("FIGURE throughput_pct %0.2f", 100.0 * delivered / field(index, 1));
@@ -1089,21 +1191,73 @@ module upolu_brx_tb;
           $display("[%0t ps] soft_last %0d cycles after burst_end", $time,
                    last_soft_last - last_end_cycle);
         end
-        // $finish ends the run only after this time step, so a check that failed in it
-        // must not be followed by a pass
-        OP_END: begin
-          if (!finished) begin
-            finished = 1'b1;
-            $display("[%0t ps] %0d soft values and all register reads matched", $time, soft_checked);
-            $display("BENCH PASS");
-          end
-          $finish;
-        end
+        OP_END:
+          return;
         default:
           fail($sformatf("unknown command %02h at line %0d", op, index));
       endcase
     end
     fail("command list has no end");
+  endtask
+
+  // command process
+  initial begin
+    string names [$];
+    string name;
+    byte character;
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    test_name = "";
+    void'($value$plusargs("test=%s", test_name));
+
+    // cases of the run, separated by commas
+    name = "";
+    for (int position = 0; position < test_name.len(); position++) begin
+      character = test_name[position];
+      if (character == ",") begin
+        names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(character)};
+      end
+    end
+    names.push_back(name);
+
+    // watchdog of the case in progress
+    fork
+      forever begin
+        #1000.0;
+        if ($realtime > watchdog_deadline)
+          fail($sformatf("watchdog after %0d us", watchdog_us));
+      end
+    join_none
+
+    // each case from both resets
+    foreach (names[number]) begin
+      load_case(names[number]);
+      if (number > 0) begin
+        assert_clk_reset();
+        assert_reg_reset();
+      end
+      repeat (8) @(posedge reg_clk);
+      reg_rst_n <= 1'b1;
+      repeat (24) @(posedge clk);
+      rst_n <= 1'b1;
+      started = 1'b1;
+      $display("[%0t ps] resets released", $time);
+      run_commands();
+    end
+
+    // $finish ends the run only after this time step, so a check that failed in it
+    // must not be followed by a pass
+    if (late_failures > 0)
+      fail($sformatf("%0d decision or WANDER swing checks failed", late_failures));
+    if (!finished) begin
+      finished = 1'b1;
+      $display("[%0t ps] %0d soft values and all register reads matched", $time, soft_checked);
+      $display("BENCH PASS");
+    end
+    $finish;
   end
 
 endmodule

@@ -33,7 +33,7 @@ WANDER_OSCILLATING = range(4, 8)
 # generator runs at once, the longest cases first
 WORKERS = 4
 LONGEST_FIRST = ("counters", "spacing", "workload", "reset_clk", "wander", "registers", "reset_reg",
-                 "passes", "nlms", "silence", "reset_reg_held", "reset_clk_held")
+                 "passes", "nlms", "silence", "reset_reg_held", "reset_clk_held", "wander_gain")
 
 
 @pytest.fixture
