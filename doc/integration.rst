@@ -15,7 +15,7 @@ stands 2.16 um inside each edge. Its 303 north pins run from 7.260 to
 ``adc_data`` bits and then its ``soft_data`` bits, with the clock, reset and
 burst control pins in the middle. The 104 register port and scan pins are
 on M5 on the south edge, between the SRAM pairs. Every pin lies on the die
-edge. The GDS of route run 10 has this outline.
+edge. The GDS of route run 11 has this outline.
 
 Ports and budgets
 -----------------
@@ -64,7 +64,7 @@ mode both clocks run at 100 MHz under the same names.
 
 The clock insertion below runs from the clock pin to the registers' and
 SRAMs' clock pins, without your driver, on the recovered database of
-route run 10. The earliest and
+route run 11. The earliest and
 latest figures are the Liberty model's clock tree path arcs for a rising
 edge, and the mean is the mean arrival at the registers, from which the port
 budgets count.
@@ -72,10 +72,10 @@ budgets count.
 =========  ======  ==============  ===========  ==============
 Clock      Corner  Earliest (ps)   Mean (ps)    Latest (ps)
 =========  ======  ==============  ===========  ==============
-clk        SS      231.6           250.4        316.6
-clk        FF      139.3           153.8        185.6
-reg_clk    SS      53.2            56.7         61.3
-reg_clk    FF      32.9            35.1         38.4
+clk        SS      232.7           253.6        323.4
+clk        FF      141.4           156.0        190.1
+reg_clk    SS      52.2            55.1         59.0
+reg_clk    FF      31.8            33.5         36.1
 =========  ======  ==============  ===========  ==============
 
 The latest ``clk`` arrivals are at the SRAMs' clock pins.
@@ -147,7 +147,7 @@ timing arc in the Liberty model, so let it settle before the first shift
 edge. The shift-mode constraints are in
 ``constraints/upolu_brx.shift.sdc``. They hold the scan flops' SE pins at 1
 and the clock gates' at 0, so that every flop, the gated ones included, is
-clocked and timed, and sign-off met them at every corner in route run 10.
+clocked and timed, and sign-off met them at every corner in route run 11.
 
 Placement and keep-outs
 -----------------------
@@ -181,8 +181,8 @@ by V9 or with M9 of your own on the same tracks. The block uses every metal
 layer up to M9, with signals on M2 to M7 and power on M8 and M9.
 
 The block's own static IR drop, measured from its M9 pins by sign-off with
-the power of the workload below, is at most 12.0 mV (1.72%) on either rail
-on the recovered database of route run 10, within the 2.5% budget on each
+the power of the workload below, is at most 11.7 mV (1.67%) on either rail
+on the recovered database of route run 11, within the 2.5% budget on each
 rail. It rests on the SRAMs' typical-only power view and is an estimate in
 that share. The drop in your chip-level grid, from the bumps down to those
 pins, adds to it, so budget the sum within the chip's own limit.
@@ -192,22 +192,22 @@ Power figures
 
 Sign-off runs the sustained workload of the testbench on the final netlist
 with extracted parasitics at 941 ps, at the typical corner (0.7 V, 25 C).
-The figures below are those of the recovered database of route run 10,
+The figures below are those of the recovered database of route run 11,
 the one that the views are written from.
 
 ========================  ====================  =====================
 Figure                    One instance          Eight instances
 ========================  ====================  =====================
-Total                     78.4 mW               627.6 mW
-SRAMs                     53.1 mW               424.8 mW
-Registers                 9.6 mW                76.7 mW
-Logic                     11.7 mW               93.7 mW
-Clock tree                4.0 mW                32.3 mW
-Leakage                   0.80 mW               6.37 mW
+Total                     78.4 mW               627.3 mW
+SRAMs                     53.1 mW               424.9 mW
+Registers                 9.6 mW                76.8 mW
+Logic                     11.8 mW               94.3 mW
+Clock tree                3.9 mW                31.4 mW
+Leakage                   0.80 mW               6.38 mW
 ========================  ====================  =====================
 
 Of the leakage, the SRAM models give 773 uW at TT and the standard cells
-22 uW, after the recovery left 80.5% of them in RVT (leakage recovery
+22 uW, after the recovery left 80.6% of them in RVT (leakage recovery
 document).
 
 The SRAM figure comes from the SRAM's typical-only Liberty view and is an
@@ -279,23 +279,25 @@ place (``flow/views_model.tcl``), and ``flow/views_liberty.py`` puts those
 figures into the two libraries.
 
 Compared with the block's own timing under the same constraints in views
-run 4 (route run 10's recovered database), no check of the models is
-optimistic. Over the 394 timed ports in functional mode and the 18 scan
-ports in shift mode, 824 checks at each corner, the model's slack less the
-block's lies within these bounds, in ps (a positive figure would be
-optimistic):
+run 5 (route run 11's recovered database), the models are optimistic in 2
+of the 1,648 checks: the setup of ``scan_in[2]`` and ``scan_in[4]`` in shift
+mode at FF, by 0.001 and 0.002 ps, where the block has 5.87 ns of slack.
+The models' checks are measured in functional mode and serve shift mode
+too. Over the 394 timed ports in functional mode and the 18 scan ports in
+shift mode, 824 checks at each corner, the model's slack less the block's
+lies within these bounds, in ps (a positive figure is optimistic):
 
 ======================  ==================  ==================
 Check                   SS                  FF
 ======================  ==================  ==================
-input setup             -0.001 to +0.001    -0.001 to +0.000
+input setup             -1.650 to +0.001    -0.297 to +0.002
 input hold              -0.000 to +0.000    -0.000 to +0.000
-clock to output, late   -0.000 to +0.001    -0.000 to +0.000
-clock to output, early  -0.000 to +0.000    -0.000 to +0.000
+clock to output, late   -0.000 to +0.000    -0.000 to +0.000
+clock to output, early  +0.000 to +0.000    -0.000 to +0.000
 ======================  ==================  ==================
 
-The comparison fails on a check more than 0.001 ps optimistic, so every
-difference is the rounding of OpenSTA's times. The
+The comparison fails on a check more than 0.001 ps optimistic, so views
+run 5 failed on the second of those two checks. The
 comparison puts 4 fF on every output and a BUFx4 in front of every input,
 as the constraints do. At other loads the tables interpolate between their
 points, and other drivers give other figures, neither of which was

@@ -18,6 +18,7 @@ route run 5        sign-off    +25.6        0.0          +3.3        0          
 route run 6        sign-off    +25.2        0.0          +2.3        0           0           8,218 (58.7%)     4
 route run 8        sign-off    +25.2        0.0          +2.3        0           0           8,218 (58.7%)     4
 route run 10       sign-off    +23.5        0.0          +5.8        0           0           8,225 (58.8%)     4
+route run 11       sign-off    +17.9        0.0          +4.0        0           0           8,286 (58.6%)     4
 =================  ==========  ===========  ===========  ==========  ==========  ==========  ================  =====
 
 Placement runs give hold with ideal clocks, before any hold repair. Route
@@ -40,7 +41,9 @@ fresh clone with the stage's fix: release 1.0 with route run 5's figures
 and release 1.1 signed off, all three under ``--release`` too. Route run
 10 (``route-10.rst``) is release 1.2, a new layout from RTL with the mended
 register port and the shift constraints that clock every flop; the runs of
-that mend are in ``register-port-1.rst``. The leakage recovery ran on
+that mend are in ``register-port-1.rst``. Route run 11 (``route-11.rst``) is release 1.3,
+a new layout from RTL with the wander step lowered by the taps' sum; the
+model and bench runs of that mend are in ``wander-1.rst``. The leakage recovery ran on
 route run 2 (``eco-1.rst``), route run 4 (``eco-2.rst``) and route run 5
 (``eco-3.rst``):
 
@@ -58,13 +61,14 @@ counter ECO 3      route run 8     81.33%       0.26%        +10.5       +5.3
 leakage ECO 6      route run 9     81.26%       0.25%        +10.5       +4.3
 counter ECO 4      route run 9     81.27%       0.26%        +10.7       +5.4
 leakage ECO 7      route run 10    80.49%       0.39%        +10.1       +8.3
+leakage ECO 8      route run 11    80.60%       0.41%        +10.1       +7.9
 =================  ==============  ===========  ===========  ==========  ==========
 
 The RTL comparison runs are in ``rtl-1.rst`` and the clock tree diagnosis
 in ``cts-balance.rst``. The hand-off views of route run 2 are in
 ``views-1.rst``, and those of route run 5 in ``views-2.rst`` and, with early
 and late models, ``views-3.rst``. ``views-4.rst`` compares route run 10's
-models with the block.
+models with the block, and ``views-5.rst`` route run 11's.
 
 The counter ECO of release 1.1 (``route-6.rst``) starts from leakage ECO
 4; route run 7 (``route-7.rst``) routed its last corner spacings away in

@@ -9,61 +9,72 @@ replaying the preamble from a 256-slot burst buffer in six
 A four-phase register port on its own 250 MHz clock sets the training and
 reads status and counters.
 
-<img src="runs/upolu_brx_recovered.png" alt="Release 1.2 layout, route run 10" width="600">
+<img src="runs/upolu_brx_recovered.png" alt="Release 1.3 layout, route run 11" width="600">
 
-The picture is the GDS of the recovered database of route run 10, release
-1.2: the six SRAMs in mirrored pairs on the south edge, samples and soft
+The picture is the GDS of the recovered database of route run 11, release
+1.3: the six SRAMs in mirrored pairs on the south edge, samples and soft
 values on the north edge, the register port and scan on the south edge.
 `runs/upolu_brx_congestion.png` maps its global route's usage.
 
 ## Status
 
-**Release 1.2: SIGNOFF PASS** on route run 10's closed (28 checks) and
-recovered (29 checks) databases. Route run 10 (`runs/route-10.rst`)
-built every database from RTL in a fresh clone with `build/` linked to an
-empty folder, from the files of commit 22ca3a5, and `make signoff
-SIGNOFF_ARGS=--record` at commit 625733f ran the final stage again with
-the clock-slew step and signed the databases off with the scan flushes, the four-state check, the target reports and the views.
+**Release 1.3: SIGNOFF PASS** on route run 11's closed (28 checks) and
+recovered (29 checks) databases. Route run 11 (`runs/route-11.rst`)
+built every database from RTL with `build/` linked to an empty folder,
+from the files of commit 6c19aed, and `make signoff SIGNOFF_ARGS=--record`
+at commit c2289aa signed them off with the scan flushes, the four-state
+check, the target reports and the views.
 
-Release 1.2 is a new layout from RTL. Its sources hold release 1.1's
-saturating OVERFLOWS and ERRORS counters and mend the register port: a
-`reg_req` that the master still holds after `reg_ack` when either reset
-comes no longer makes the front end carry an access out twice or
-acknowledge a repeat in place of the next access (interface, Resets;
-`runs/register-port-1.rst`). Its shift-mode constraints clock every flop,
-the 7,931 endpoints behind the clock gates included, so sign-off's shift setup and
-hold cover every chain.
+Release 1.3 is a new layout from RTL. It mends the wander loop, which
+oscillated at the default step once the equalizer's taps summed to more
+than about 20, since the wander value is subtracted ahead of the FFE and
+the loop gain grows with the taps' sum. The step now drops by one for each
+doubling of the taps' sum above 16, and the integrator holds while the sum
+is 0 or less, so steps 0 to 3 are stable for every LEVEL, TAP_INIT and
+trained taps (specification, Baseline-wander canceller; `runs/wander-1.rst`).
+Bench run wander_gain compares the decisions of bursts sent with
+WANDER_EN at 1 and at 0 and bounds WANDER, and fails on the old design.
 
-Release 1.1 (commit 3652fed, route run 9) and release 1.0 (commit
-3f85804, route run 5) stay signed off as released. Release 1.1's counter
-ECO on release 1.0's database (`mk/release_1_1.mk`, `eco/counters_*`,
-`eco/release_1_1_*.patch`, `scripts/released_nets.py`,
-`signoff/upolu_brx_1_1.toml`) stays in the tree outside the build and CI
-and runs at commit 3652fed.
+Release 1.2 (commit f678fbe, route run 10), release 1.1 (commit 3652fed,
+route run 9) and release 1.0 (commit 3f85804, route run 5) stay signed off
+as released. Release 1.1's counter ECO on release 1.0's database
+(`mk/release_1_1.mk`, `eco/counters_*`, `eco/release_1_1_*.patch`,
+`scripts/released_nets.py`, `signoff/upolu_brx_1_1.toml`) stays in the
+tree outside the build and CI and runs at commit 3652fed.
 
-| Target | Required | Release 1.2, route run 10 | Source |
+| Target | Required | Release 1.3, route run 11 | Source |
 |---|---|---|---|
-| Compute clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +23.5 ps closed, +10.1 ps recovered | sign-off |
-| Hold | 8 ps uncertainty, at FF | +5.8 ps closed, +8.3 ps recovered, both modes | sign-off |
-| Scan shift | 100 MHz, every flop clocked | setup +709.7 ps at SS, hold +8.3 ps at FF recovered; shift flush of all nine chains passes | sign-off and `make scan-flush` |
+| Compute clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +17.9 ps closed, +10.1 ps recovered | sign-off |
+| Hold | 8 ps uncertainty, at FF | +4.0 ps closed, +7.9 ps recovered, both modes | sign-off |
+| Scan shift | 100 MHz, every flop clocked | setup +706.8 ps at SS, hold +7.9 ps at FF recovered; shift flush of all nine chains passes | sign-off and `make scan-flush` |
+| Wander loop | stable at the default step for any trained taps | bench run wander_gain passes; model test at taps' sums 1 to 124 passes | sign-off `bench`, `tests/test_model.py` |
 | Register port | no access carried out twice, `reg_ack` only for the request that is up | bench runs reset_reg_held and reset_clk_held pass; register-port model passes | sign-off `bench`, `make model` |
 | Outline | die 188.514 x 96.660 um | unchanged (18,221.8 um2) | sign-off `goals` |
-| Density per third | at most 60% | 58.2%, 58.8%, 56.8% | `make eco-targets` |
-| Static IR drop | at most 2.5% | 1.72% (VDD) | sign-off |
-| Vt mix | SLVT at most 25%, RVT at least 30% | RVT 80.49%, SLVT 0.39% of 59,494 cells | `make eco-targets` |
-| Power | reported | 78.44 mW (0.80 mW leakage) on the workload | sign-off |
+| Density per third | at most 60% | 58.7%, 58.7%, 57.6% | `make eco-targets` |
+| Static IR drop | at most 2.5% | 1.64% (VDD), 1.67% (VSS) | sign-off |
+| Vt mix | SLVT at most 25%, RVT at least 30% | RVT 80.60%, SLVT 0.41% of 60,057 cells | `make eco-targets` |
+| Power | reported | 78.42 mW (0.80 mW leakage) on the workload | sign-off |
 | Slew, capacitance, fanout | Liberty's limits | no pin over a limit | sign-off |
-| Clock-pin slew | at most 60 ps at TT | 58.7 ps closed, 58.1 ps recovered | sign-off `clocks` |
+| Clock-pin slew | at most 60 ps at TT | 40.7 ps closed, 40.5 ps recovered | sign-off `clocks` |
 | DRC, LVS | no class of error beyond a stock block's | `drc`, `lvs` and `routing` pass, no router marker | sign-off |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 26 of 30 and 19 of 20 | sign-off |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 27 of 30 and 19 of 20 | sign-off |
 
-The figures come from route run 10's sign-off at commit 625733f (recorded
-in `runs/signoff.csv`); the closed database gave 275,691 um of wire and
-79.44 mW. Release 1.1's figures (route run 9, commit 3652fed) were setup
-+10.7 ps and hold +5.4 ps, and release 1.0's (route run 5) +25.6 and
-+10.5 ps setup, +3.3 and +4.3 ps hold. `runs/runs.rst` lists every run.
+The figures come from route run 11's sign-off at commit c2289aa (recorded
+in `runs/signoff.csv`); the closed database gave 281,107 um of wire and
+79.42 mW. Release 1.2's figures (route run 10, commit 625733f) were setup
++23.5 and +10.1 ps and hold +5.8 and +8.3 ps, release 1.1's (route run 9,
+commit 3652fed) +10.7 ps and +5.4 ps, and release 1.0's (route run 5)
++25.6 and +10.5 ps setup, +3.3 and +4.3 ps hold. `runs/runs.rst` lists
+every run.
 
 ### Closed and open
+
+Closed for release 1.3: the wander loop's gain, lowered with the taps'
+sum so that the default step settles for any taps, with the
+specification's stable range stated against the sum; bench run
+wander_gain and the model self-test across sums, each failing on the old
+design (`runs/wander-1.rst`); the new layout from RTL with the closed and
+recovered databases signed off (route run 11).
 
 Closed for release 1.2: the register port's two faults with a request held
 across a reset, with a bench run for each that fails on the old front end
@@ -91,11 +102,22 @@ four-state reset check.
 
 Open, and weaknesses found:
 
-- Clock-pin slew at TT is 58.7 ps against 60 ps on the closed database.
-  One leaf reached 60.6 ps, which the flow's repairs at SS and FF did not
-  see, and a step after the final stage moved its buffer to SLVT
-  (`runs/route-10.rst`). The clock tree stage itself does not aim at the
-  TT limit.
+- The clock tree stage does not aim at the 60 ps clock-pin slew limit at
+  TT, which the flow's repairs at SS and FF do not see. Route run 11
+  reached 40.7 ps, and the step after the final stage had nothing to
+  mend; in route run 10 one leaf reached 60.6 ps and the step moved its
+  buffer to SLVT (`runs/route-10.rst`).
+- The wander loop's stable range comes from its linear gain. The model
+  sweeps cover taps' sums from 1 to 124 with the main cursor near the
+  slicer level, and 1,400 bursts of the three inputs that showed the
+  fault. A main cursor far below the slicer level, where the slicer's
+  decisions can steer the loop, was not swept.
+- The hand-off models of route run 11 are optimistic by 0.002 ps in one
+  of 1,648 checks (setup of `scan_in[4]` in shift mode at FF, 5.87 ns of
+  slack), so `make views-compare` fails there (`runs/views-5.rst`). The
+  models' checks are measured in functional mode only.
+- Bench run wander_gain reads WANDER about eight times a payload through
+  the register port, so it sees a swing only where a read falls.
 - The edge counts after a reset input changes hold for a change that
   meets the setup time of its synchronizer's first flop. The interface
   counts from the first edge that samples the change and tells a master
@@ -114,15 +136,17 @@ Open, and weaknesses found:
 - The leakage recovery ends after its first batch and leaves about 11,400
   cells in LVT (19.1%).
 - The clock tree stage does not always repeat between rebuilds
-  (`optimize_mirroring`; `runs/repeat-1.rst`). Route run 10 was built once.
+  (`optimize_mirroring`; `runs/repeat-1.rst`). Route run 11 was built once.
 - The closing ECO's route branch still routes the whole die again; route
-  run 10 needed no repair there.
-- The clock tree spreads about 85 ps at SS on the ungated branch, mostly at
-  the SRAM clock pins (`runs/cts-balance.rst`, route run 5).
+  run 11 needed no repair there.
+- The clock tree spreads about 85 to 90 ps at SS on the ungated branch,
+  mostly at the SRAM clock pins (`runs/cts-balance.rst`, route run 5;
+  89.7 ps on route run 11's closed database).
 - The Murphi models check some rules in a reduced form (protocol models
   document); the register-port model writes one value only.
 - Mutant 22's equivalence proof finishes near the model checker's time
-  limit, so a run counts it as equivalent, set aside or surviving.
+  limit, so a run counts it as equivalent, set aside or surviving. Both
+  of route run 11's sign-off runs proved it equivalent.
 - Release 1.1's counter ECO route was no faster than a whole-die route, its
   except list fits one clock tree outcome, and the router kept no corner
   spacing to held special wires (route run 9); these stay with release 1.1.
@@ -139,7 +163,7 @@ reset), `signoff run
 signoff/upolu_brx.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its constraint and floorplan checks
 (`make ci-flow`), and `signoff run --early` on the placed database. It
-takes about 20 minutes on 8 threads (about 1,280 s in a clean clone with an empty home at commit 10971c8, beside the views comparison; 632 s in CI at commit 882c231).
+takes about 20 minutes on 8 threads (611 s in a clean clone with an empty home at commit c2289aa, beside route run 11's detailed route; 632 s in CI at commit 882c231).
 
 Other targets:
 
@@ -169,10 +193,9 @@ Other targets:
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make xcheck` | the four-state reset check in Icarus |
 
-In route run 10 the stages from RTL to the recovered GDS took 123
-minutes from a clean clone on 8 threads, detailed route 55 of them, and
-`make signoff` on the built databases 89 more, with other runs
-beside them (`runs/route-10.rst`). Each sign-off run's last line is its
+In route run 11 the stages from RTL to the recovered GDS took 59
+minutes on 8 threads, detailed route 24 of them, and `make signoff` on
+the built databases 24 more (`runs/route-11.rst`). Each sign-off run's last line is its
 verdict. Pass `SIGNOFF_ARGS=--record` or `--release` to the two runs.
 The developers' notes (`DEVELOPERS.md`) tell how to link `build/` and
 restart a stage.
