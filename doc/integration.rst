@@ -275,17 +275,18 @@ clock-to-output table holds the block's own load on its output, which is
 why the output pins have no capacitance, and its loads include the 4 fF of
 the constraints. ``make views`` writes OpenSTA's model of each corner and
 times the ports again in the same session with the derates and drivers in
-place (``flow/views_model.tcl``), and ``flow/views_liberty.py`` puts those
-figures into the two libraries.
+place (``flow/views_model.tcl``). A second session times the checks in
+shift mode, and ``flow/views_liberty.py`` puts the worse figures into the
+two libraries.
 
 Compared with the block's own timing under the same constraints in views
-run 5 (route run 11's recovered database), the models are optimistic in 2
-of the 1,648 checks: the setup of ``scan_in[2]`` and ``scan_in[4]`` in shift
-mode at FF, by 0.001 and 0.002 ps, where the block has 5.87 ns of slack.
-The models' checks are measured in functional mode and serve shift mode
-too. Over the 394 timed ports in functional mode and the 18 scan ports in
-shift mode, 824 checks at each corner, the model's slack less the block's
-lies within these bounds, in ps (a positive figure is optimistic):
+run 5 (route run 11's recovered database), the models are optimistic in 1
+of the 1,648 checks: the setup of ``scan_in[4]`` in shift mode at FF, by
+0.002 ps, where the block has 5.87 ns of slack. The models' checks are
+the worse of those timed in functional and in shift mode. Over the 394
+timed ports in functional mode and the 18 scan ports in shift mode, 824
+checks at each corner, the model's slack less the block's lies within
+these bounds, in ps (a positive figure is optimistic):
 
 ======================  ==================  ==================
 Check                   SS                  FF
@@ -297,7 +298,7 @@ clock to output, early  +0.000 to +0.000    -0.000 to +0.000
 ======================  ==================  ==================
 
 The comparison fails on a check more than 0.001 ps optimistic, so views
-run 5 failed on the second of those two checks. The
+run 5 failed on that check. The
 comparison puts 4 fF on every output and a BUFx4 in front of every input,
 as the constraints do. At other loads the tables interpolate between their
 points, and other drivers give other figures, neither of which was

@@ -7,6 +7,7 @@ import sys
 from collections import defaultdict
 
 written_path, ports_path, late_path, early_path = sys.argv[1:5]
+mode_paths = sys.argv[5:]
 
 
 def say(message):
@@ -29,6 +30,27 @@ with open(ports_path) as file:
         else:
             sys.exit(f"Views: FAIL {ports_path} line {number} is not a check or an output")
 say(f"read {len(checks)} checks and {len(outputs)} clock-to-output edges from {ports_path}")
+
+# Keep the worse check of each other mode
+# Only the functional session writes the model, so a check that only
+# another mode times (scan_en in shift mode) has no arc and is left out.
+for mode_path in mode_paths:
+    raised = 0
+    left_out = set()
+    with open(mode_path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "check" or len(fields) != 6:
+                sys.exit(f"Views: FAIL {mode_path} line {number} is not a check")
+            _, port, clock, kind, rf, margin = fields
+            key = (port, clock, kind, rf)
+            if key not in checks:
+                left_out.add(port)
+            elif float(margin) > checks[key]:
+                checks[key] = float(margin)
+                raised += 1
+    say(f"{mode_path}: {raised} checks worse than the functional ones, ports without an arc: "
+        + (", ".join(sorted(left_out)) or "none"))
 
 with open(written_path) as file:
     written = file.read().splitlines()

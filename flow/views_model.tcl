@@ -3,6 +3,7 @@
 set_thread_count $::env(THREADS)
 set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
+set mode $::env(VIEWS_MODE)
 set name upolu_brx_$corner
 
 read_db $::env(VIEWS_ODB)
@@ -13,12 +14,15 @@ read_db $::env(VIEWS_ODB)
 source flow/views_corner.tcl
 read_spef -corner $corner $::env(VIEWS_SPEF)
 
-# Read the functional constraints without the port drivers
+# Read the mode's constraints without the port drivers
 # write_timing_model adds the clock port's driver delay to every arc, about
 # 25 ps at SS, so the model is written from a copy without set_driving_cell.
-# The model serves shift mode too, since the functional constraints time the
-# scan ports.
-set file [open constraints/upolu_brx.func.sdc]
+# The model is written in functional mode and serves shift mode too. A
+# shift-mode session only times the checks again, since the scan flops'
+# setup and hold at SI differ by a fraction of a femtosecond with SE held
+# at 1, and flow/views_liberty.py keeps the worse of the two.
+set sdc constraints/upolu_brx.$mode.sdc
+set file [open $sdc]
 set lines [split [read $file] \n]
 close $file
 set kept {}
@@ -27,15 +31,15 @@ foreach line $lines {
     if {![regexp {^\s*set_driving_cell\s} $line]} {
         lappend kept $line
     } elseif {[string match {*\\} [string trimright $line]]} {
-        error "Views: a set_driving_cell in constraints/upolu_brx.func.sdc goes on over several lines"
+        error "Views: a set_driving_cell in $sdc goes on over several lines"
     } else {
         lappend drivers $line
     }
 }
 if {[string match *set_driving_cell* [join $kept \n]]} {
-    error "Views: constraints/upolu_brx.func.sdc has a set_driving_cell that is not a command line of its own"
+    error "Views: $sdc has a set_driving_cell that is not a command line of its own"
 }
-set model_sdc $views/work/$name.sdc
+set model_sdc $views/work/$name.$mode.sdc
 set file [open $model_sdc w]
 puts $file [join $kept \n]
 close $file
@@ -50,25 +54,32 @@ foreach clock {clk reg_clk} {
 }
 report_clock_latency -digits 1
 
-# Write the model
+# Write the model in functional mode
 set written $views/work/$name.written.lib
-write_timing_model -scene $corner -library_name $name -cell_name upolu_brx $written.tmp
+if {$mode eq "func"} {
+    write_timing_model -scene $corner -library_name $name -cell_name upolu_brx $written.tmp
 
-# Drop the supply pins
-# The database's supply ports come out as plain input pins. The netlist view
-# has no supply ports, and the kit's SRAM Liberty leaves them out as well.
-set file [open $written.tmp]
-set text [read $file]
-close $file
-set dropped [regsub -all {\n    pin\("(VDD|VSS)"\) \{\n      direction : input;\n      capacitance : 0\.0000;\n    \}} $text {} text]
-if {$dropped != 2} {
-    error "Views: found $dropped of the two supply pins in $written.tmp"
+    # Drop the supply pins
+    # The database's supply ports come out as plain input pins. The netlist view
+    # has no supply ports, and the kit's SRAM Liberty leaves them out as well.
+    set file [open $written.tmp]
+    set text [read $file]
+    close $file
+    set dropped [regsub -all {\n    pin\("(VDD|VSS)"\) \{\n      direction : input;\n      capacitance : 0\.0000;\n    \}} $text {} text]
+    if {$dropped != 2} {
+        error "Views: found $dropped of the two supply pins in $written.tmp"
+    }
+    set file [open $written w]
+    puts -nonewline $file $text
+    close $file
+    file delete $written.tmp
+    puts "Views: wrote $written"
+} else {
+    set file [open $written]
+    set text [read $file]
+    close $file
+    puts "Views: read $written for its pin capacitances"
 }
-set file [open $written w]
-puts -nonewline $file $text
-close $file
-file delete $written.tmp
-puts "Views: wrote $written"
 
 # Time the ports as sign-off does
 # write_timing_model sets the derates aside and keeps one clock-to-output,
@@ -126,33 +137,35 @@ puts "Views: [llength $ends] checks from [llength $data_inputs] inputs at $corne
 # block's own figure at that load. OpenSTA times a load set after the
 # parasitics wrongly until they are read again, so the SPEF is read again
 # for every load.
-set loads [regexp -all -inline {[0-9]+\.[0-9]+} [join [regexp -all -inline {index_1\("[^"]*"\)} $text]]]
-foreach port [all_outputs] {
-    set load [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]
-    lappend loads [format %.5f [sta::capacitance_sta_ui $load]]
-}
-set loads [lsort -real -unique $loads]
 set arrivals {}
-foreach load $loads {
-    set start [clock seconds]
-    set_load $load [all_outputs]
-    read_spef -corner $corner $::env(VIEWS_SPEF)
+if {$mode eq "func"} {
+    set loads [regexp -all -inline {[0-9]+\.[0-9]+} [join [regexp -all -inline {index_1\("[^"]*"\)} $text]]]
     foreach port [all_outputs] {
-        foreach path_delay {max min} {
-            foreach rf {rise fall} {
-                set end [lindex [find_timing_paths -${rf}_to $port -path_delay $path_delay] 0]
-                if {$end eq ""} {
-                    continue
+        set load [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]
+        lappend loads [format %.5f [sta::capacitance_sta_ui $load]]
+    }
+    set loads [lsort -real -unique $loads]
+    foreach load $loads {
+        set start [clock seconds]
+        set_load $load [all_outputs]
+        read_spef -corner $corner $::env(VIEWS_SPEF)
+        foreach port [all_outputs] {
+            foreach path_delay {max min} {
+                foreach rf {rise fall} {
+                    set end [lindex [find_timing_paths -${rf}_to $port -path_delay $path_delay] 0]
+                    if {$end eq ""} {
+                        continue
+                    }
+                    if {![regexp {^\S+ \S+ \S+ (\S+) \^} [[$end path] tag] -> clock]} {
+                        error "Views: the $path_delay path to [get_full_name $port] is not launched by a rising clock edge"
+                    }
+                    lappend arrivals [list [get_full_name $port] $clock $load $path_delay $rf \
+                        [ps [$end data_arrival_time]] [get_property $port slew_${path_delay}_${rf}]]
                 }
-                if {![regexp {^\S+ \S+ \S+ (\S+) \^} [[$end path] tag] -> clock]} {
-                    error "Views: the $path_delay path to [get_full_name $port] is not launched by a rising clock edge"
-                }
-                lappend arrivals [list [get_full_name $port] $clock $load $path_delay $rf \
-                    [ps [$end data_arrival_time]] [get_property $port slew_${path_delay}_${rf}]]
             }
         }
+        puts "Views: outputs timed at $load fF, [expr {[clock seconds] - $start}] s"
     }
-    puts "Views: outputs timed at $load fF, [expr {[clock seconds] - $start}] s"
 }
 
 # Find the arrival at each input pin as a chip would time it
@@ -197,7 +210,11 @@ foreach group [list [lmap port $data_inputs {get_full_name $port}] [dict values 
 # Setup counts the data late against the capturing clock early, hold the
 # other way round, and the clock-to-output from the clock pin, all from the
 # arrivals at the pins.
-set file [open $views/work/$name.ports.tsv w]
+set ports_file $views/work/$name.ports.tsv
+if {$mode ne "func"} {
+    set ports_file $views/work/$name.$mode.ports.tsv
+}
+set file [open $ports_file w]
 foreach entry $ends {
     lassign $entry port clock path_delay rf data latency check
     set clock_port [dict get $clock_ports $clock]
@@ -218,4 +235,4 @@ foreach entry $arrivals {
     puts $file [format "output\t%s\t%s\t%s\t%s\t%s\t%.5f\t%.5f" $port $clock_port $edge $rf $load $delay $slew]
 }
 close $file
-puts "Views: wrote $views/work/$name.ports.tsv"
+puts "Views: wrote $ports_file"

@@ -35,7 +35,7 @@ $(VIEWS_WORK)/layout.stamp: FORCE
 $(VIEWS_WORK)/sdc.stamp: FORCE
 	$(call stamp,flow/views_sdc.tcl flow/libraries.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc)
 $(VIEWS_WORK)/model.stamp: FORCE
-	$(call stamp,flow/views_model.tcl flow/views_liberty.py flow/views_corner.tcl constraints/$(DESIGN).func.sdc)
+	$(call stamp,flow/views_model.tcl flow/views_liberty.py flow/views_corner.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc)
 $(VIEWS_WORK)/check.stamp: FORCE
 	$(call stamp,scripts/check_views.tcl flow/views_corner.tcl scripts/check_views_gds.py scripts/route_abstract.tcl)
 
@@ -59,12 +59,15 @@ $(VIEWS)/$(DESIGN).%.sdc: $(VIEWS_WORK)/source.stamp $(VIEWS_WORK)/sdc.stamp
 
 # Write each corner's models in a session of its own
 # The session writes OpenSTA's model and times the ports again with the
-# block's on-chip variation. The Python step then puts those figures into a
-# late library, read for setup, and an early one, read for hold.
+# block's on-chip variation, and a second one times the checks in shift
+# mode. The Python step then puts the worse figures into a late library,
+# read for setup, and an early one, read for hold.
 $(VIEWS)/$(DESIGN)_%_late.lib $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEWS_WORK)/source.stamp $(VIEWS_WORK)/model.stamp
-	$(call views_run,model_$*,$(VIEWS_ENV) VIEWS_CORNER=$* $(OPENROAD) flow/views_model.tcl)
+	$(call views_run,model_$*,$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_MODE=func $(OPENROAD) flow/views_model.tcl)
+	$(call views_run,model_$*_shift,$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_MODE=shift $(OPENROAD) flow/views_model.tcl)
 	$(call views_run,liberty_$*,python3 -u flow/views_liberty.py $(VIEWS_WORK)/$(DESIGN)_$*.written.lib \
-	    $(VIEWS_WORK)/$(DESIGN)_$*.ports.tsv $(VIEWS)/$(DESIGN)_$*_late.lib $(VIEWS)/$(DESIGN)_$*_early.lib)
+	    $(VIEWS_WORK)/$(DESIGN)_$*.ports.tsv $(VIEWS)/$(DESIGN)_$*_late.lib $(VIEWS)/$(DESIGN)_$*_early.lib \
+	    $(VIEWS_WORK)/$(DESIGN)_$*.shift.ports.tsv)
 
 # Read every view back in the tool that uses it
 $(VIEWS_WORK)/checked: $(VIEW_FILES) $(VIEWS_WORK)/check.stamp

@@ -70,8 +70,9 @@ from the NLMS power register to a tap accumulator. Both runs proved mutant
 and 96 of the control draw. The scan flush of both databases (nine chains,
 6,259 flops), the four-state check, both target reports (density 58.7,
 58.7 and 57.6%; clk skew 89.7 ps at SS closed), the Vt report and the
-views passed. ``make views-compare`` afterwards failed by 0.002 ps on one
-shift-mode check (``views-5.rst``).
+views passed. ``make views-compare`` afterwards failed by 0.002 ps on two
+shift-mode checks. With the models' checks taken also in shift mode, the
+views written again from the same database fail on one (``views-5.rst``).
 
 Not run
 -------

@@ -115,7 +115,10 @@ Open, and weaknesses found:
 - The hand-off models of route run 11 are optimistic by 0.002 ps in one
   of 1,648 checks (setup of `scan_in[4]` in shift mode at FF, 5.87 ns of
   slack), so `make views-compare` fails there (`runs/views-5.rst`). The
-  models' checks are measured in functional mode only.
+  models now take the worse of the functional and shift-mode checks,
+  which mended a second such check; the one left is in the slack, about
+  two steps of OpenSTA's single-precision times at the 10 ns shift
+  period, a cause that was not shown.
 - Bench run wander_gain reads WANDER about eight times a payload through
   the register port, so it sees a swing only where a read falls.
 - The edge counts after a reset input changes hold for a change that
