@@ -74,6 +74,14 @@ views passed. ``make views-compare`` afterwards failed by 0.002 ps on two
 shift-mode checks. With the models' checks taken also in shift mode, the
 views written again from the same database fail on one (``views-5.rst``).
 
+Sign-off again, at bef852d
+--------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at bef852d, after the views step
+took the shift-mode checks too, rebuilt nothing but the views and took
+1,222 s. Both runs gave SIGNOFF PASS (28 and 29 checks) with the same
+figures, ``runs/signoff.csv`` did not change, and the own checks passed.
+
 Not run
 -------
 

@@ -23,7 +23,9 @@ recovered (29 checks) databases. Route run 11 (`runs/route-11.rst`)
 built every database from RTL with `build/` linked to an empty folder,
 from the files of commit 6c19aed, and `make signoff SIGNOFF_ARGS=--record`
 at commit c2289aa signed them off with the scan flushes, the four-state
-check, the target reports and the views.
+check, the target reports and the views. The same target at commit
+bef852d, whose views take the shift-mode checks too, passed again with the
+same figures.
 
 Release 1.3 is a new layout from RTL. It mends the wander loop, which
 oscillated at the default step once the equalizer's taps summed to more
@@ -166,7 +168,7 @@ reset), `signoff run
 signoff/upolu_brx.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its constraint and floorplan checks
 (`make ci-flow`), and `signoff run --early` on the placed database. It
-takes about 20 minutes on 8 threads (611 s in a clean clone with an empty home at commit c2289aa, beside route run 11's detailed route; 632 s in CI at commit 882c231).
+takes about 20 minutes on 8 threads (937 s in a clean clone with an empty home at commit bef852d, beside `make signoff`; 632 s in CI at commit 882c231).
 
 Other targets:
 
